@@ -1,0 +1,265 @@
+Egeria-DFE specification
+========================
+
+Egeria-DFE is the receive decision-feedback equalizer array of a 1.6T optical DSP. It takes 16
+lanes of FFE output, 50 samples of 8 bits per lane per cycle, and returns 50 Gray-coded PAM4
+decisions per lane per cycle to the FEC, 53.125 GBd per lane with no stall. It is built on ASAP7
+at 1.0625 GHz (941 ps) as one hardened lane tile, ``dfe_lane``, placed 16 times in a column by the
+top level, ``dfe_array``. The ports, registers and protocols are in the interface manual (Egeria-DFE
+interface); this manual describes how the design meets them.
+
+Names
+-----
+
+===================  ==========================================================================
+item                 names
+===================  ==========================================================================
+levels               ``dfe_lane`` (tile, instances ``u_lane_0`` to ``u_lane_15``), ``dfe_array``
+clocks               ``clk`` (941 ps), ``reg_clk`` (4 ns, asynchronous to ``clk``)
+modes                ``func``, ``shift`` (both clocks at 10 ns, ``scan_en`` = 1)
+resets               ``core_rst_n`` (``clk``), ``reg_rst_n`` (``reg_clk``), ``rst_in_n`` (tile)
+sizing parameter     ``ERR_SLICERS`` in ``dfe_pkg``, 16, allowed 8 to 24
+===================  ==========================================================================
+
+Lane datapath
+-------------
+
+The lane is a pipeline of six register stages. A block presented in cycle t moves as follows.
+
+=====  ======================  ==============================================================
+cycle  stage                   work
+=====  ======================  ==============================================================
+t      west port               ``ffe_valid`` and ``ffe_data`` at the pins
+t+1    input register          samples in their rows; the slicer bank compares each sample
+                               with the 12 threshold replicas and encodes four candidate
+                               levels, one for each previous level
+t+2    map register            each sample's candidates form a map f_i from previous level
+                               to level (8 bits); prefix levels 1 to 3 compose the maps
+t+3    prefix register 1       prefix levels 4 to 6 give P_i = f_i o ... o f_0 for every i
+t+4    prefix register 2       resolve: ``dec_i = P_i(s)`` and ``s <= P_49(s)`` when valid
+t+5    decision register       Gray encode; error slicers read the decisions
+t+6    output register         east port
+=====  ======================  ==============================================================
+
+One composition ``g o f`` is, for each of the four previous levels p, a 4:1 selection of
+``g``'s entries by ``f(p)``. The prefix network is a Kogge-Stone tree of six levels over the 50
+maps; no part of it depends on earlier blocks. The only recurrence is the state s, updated
+through one 4:1 selection of ``P_49`` by s. The state register is duplicated: the loop copy
+feeds only the loop selection, and the copies that select the 50 decisions are loaded from the
+same next-state logic.
+
+The decision pipeline has no reset except the valid bits and the state. Its data registers are
+flushed by the inputs within six cycles, which the reset length covers.
+
+Thresholds and replicas
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 12 thresholds are computed from the table and registered (master thresholds), then copied
+into 5 replicas, each serving 10 sample rows, so that no threshold bit drives more than 10
+comparators' worth of load across the tile. The master register is loaded from the table in
+cycle k and the replicas from the master in cycle k + 1, so the table of cycle t - 1 slices the
+block presented in cycle t. The master and the replicas are clock gated; each loads in the cycle
+after its source may have changed, and in every cycle of reset, so gating never changes a value
+that is used.
+
+Error slicers and LMS
+~~~~~~~~~~~~~~~~~~~~~
+
+The error slicers sit beside the table at mid-height of the tile. They take the samples of
+positions ``E0`` to ``E0 + ERR_SLICERS - 1`` from a four-stage delay line that starts at the input
+register, so that each sample meets its decision in cycle t + 5.
+
+=====  ==============================================================================
+cycle  work
+=====  ==============================================================================
+t+5    select ``ref[p][c]`` for each error-sliced symbol, subtract, take the sign and
+       compare the magnitude with ``ERR_LIMIT``; register the entry index, the sign and
+       the margin bit
+t+6    sum the signs for each of the 16 entries (-ERR_SLICERS to +ERR_SLICERS) and
+       count the margin events; register them
+t+7    add ``sum << step`` to each accumulator with saturation, when enabled and valid;
+       add the margin events to the frame count
+=====  ==============================================================================
+
+The accumulators, the error-slicer pipeline, the threshold master and replicas and the lane
+register bank are clock gated. Each gate's enable includes the reset, so the registers behind it
+load their reset values while the reset is held.
+
+Lane register bank and chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chain endpoint sits in a column between the south and north chain pins. Each chain signal
+is registered once in the tile, as the interface manual gives cycle by cycle. The register bank
+performs the access in the cycle after the request register is loaded.
+
+Reset in the tile
+~~~~~~~~~~~~~~~~~
+
+The tile has synchronous resets only, because ASAP7's scan flip-flops have no asynchronous reset.
+``rst_in_n`` is registered once (the chain reset, which also drives ``rst_out_n``) and once more
+(the datapath reset, which synthesis may replicate). The chain registers reset from the first,
+everything else from the second. The tile needs ``rst_in_n`` low for 4 cycles: the accumulators
+take their reset values at the end of the first cycle in which the datapath reset is low, the
+master thresholds at the end of the second and the replicas at the end of the third.
+
+Top level
+---------
+
+The top's logic sits in a strip at the south end of the column.
+
+==========================  ===================================================================
+unit                        function
+==========================  ===================================================================
+reset synchronizers         two stages for each reset, in its own domain
+register port               four-phase handshake on ``reg_clk``, hold registers for the request
+crossing                    request, completion and idle flags through two-stage synchronizers
+top registers               ``ID``, ``SEQ_CFG``, ``SEQ_CTRL``, ``ERR_COUNT``
+chain master                one transaction at a time, round robin over the host and the
+                            sequencers, frame pulse every 32 cycles
+adaptation sequencers       one per lane
+error counters              one 32-bit saturating counter per lane
+==========================  ===================================================================
+
+Synchronizers and clock gates are instances of wrapper modules (``sync_cell`` and
+``clock_gate``), so that their cells and their place in the scan chains can be controlled.
+
+Register port and crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``reg_clk`` side has three states.
+
+========  ===========================================================  ==========================
+state     condition                                                    action at the end of the
+                                                                       cycle
+========  ===========================================================  ==========================
+idle      ``reg_req`` high and the synchronized idle flag high         load the hold registers
+                                                                       from ``reg_write``,
+                                                                       ``reg_addr`` and
+                                                                       ``reg_wdata``; raise
+                                                                       ``xreq``; go to busy
+busy      synchronized ``xdone`` high                                  load ``reg_rdata`` from
+                                                                       the core side's read
+                                                                       data; raise ``reg_ack``;
+                                                                       lower ``xreq``; go to
+                                                                       done
+done      ``reg_req`` low                                              lower ``reg_ack``; go to
+                                                                       idle
+========  ===========================================================  ==========================
+
+``xreq`` is withdrawn as soon as the completion is seen, so a core reset after that point cannot
+make the core side perform the transfer again.
+
+The ``clk`` side, with ``xreq_s`` the synchronized ``xreq``:
+
+==========  =========================================================  ========================
+state       condition                                                  action at the end of the
+                                                                       cycle
+==========  =========================================================  ========================
+idle        ``xreq_s`` high and the chain ready                        copy the hold registers;
+                                                                       go to pending
+pending     the chain master completes the transfer                    if ``xreq_s`` is high,
+                                                                       load the read data and
+                                                                       go to done; otherwise go
+                                                                       to idle
+done        ``xreq_s`` low                                             go to idle
+==========  =========================================================  ========================
+
+``xdone`` is high in the done state. The idle flag is a register, loaded in every cycle with
+"state idle, chain ready and ``xreq_s`` low". The read-data register has no reset, so a completion
+that the ``reg_clk`` side has already sampled still returns the data that was read when a core
+reset follows. Every synchronizer has two stages.
+
+Chain master
+~~~~~~~~~~~~
+
+The master has two states, idle and wait. Requesters are numbered 0 for the host and 1 + L for
+lane L's sequencer. In idle, with the chain ready, it grants the first requester at or after its
+round-robin pointer, and the pointer moves to the one after the granted requester. The host
+requests in the pending state until granted; sequencer L requests while its write is pending.
+
+In the grant cycle q:
+
+- a top register access, an address with no target, a lane at or above ``LANES``, or a host
+  write to a lane's ``ADAPT_CTRL`` while that lane's sequencer is not off, completes at the end
+  of cycle q;
+- a lane access is loaded into the request register at the end of cycle q, so it is on tile 0's
+  ``req_in`` in cycle q + 1 with ``hop`` = L, and the master waits;
+- a host write to ``SEQ_CTRL[L]`` sets the sequencer's state, clears its acquisition count and its
+  pending write, and sends the new state's ``ADAPT_CTRL`` to lane L as above;
+- a sequencer grant sends its state's ``ADAPT_CTRL`` to lane L and clears the pending write.
+
+Lane L's response is on the top's ``rsp_in`` in cycle q + 3 + 2L, and the master completes the
+transfer at the end of that cycle. A sequencer enters track at the end of a cycle in which it is
+in acquire with its count equal to the acquisition length; this sets its pending write, also in
+its grant cycle. A host clear of ``ERR_COUNT[L]`` is applied at the end of its grant cycle.
+
+Core reset and readiness
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n`` passes two synchronizer stages; the result resets the top's ``clk`` registers and
+is registered once more to drive tile 0's ``rst_in_n``. Tile k therefore sees the reset k + 1
+cycles after the top. A counter starts when the top leaves reset; the chain is ready ``LANES + 4``
+cycles later, when the last tile has left reset and its datapath reset too. The frame counter
+runs from the top's reset, and the frame pulse is on tile 0's ``frame_in`` in every cycle in which
+the counter, as it stood in the previous cycle, was 31.
+
+Minimum reset lengths. ``core_rst_n`` must be low for 8 ``clk`` cycles: one to pass the
+synchronizer's sampling, and the tile's 4 with margin. The transfer in flight is then covered,
+because the core side waits ``LANES + 6`` cycles from the pin's rise before it takes a request,
+longer than the ``reg_clk`` side's three cycles to withdraw ``xreq``. ``reg_rst_n`` must be low for
+4 ``reg_clk`` cycles, for its synchronizer and the port's state.
+
+Floorplan
+---------
+
+=============  ==============================================================================
+item           plan
+=============  ==============================================================================
+tile outline   2:1 height to width at 52% utilization of the routed tile, fixed from a placed
+               run with scan
+tile layers    signals and grid on M1 to M6; power pins on M6 straps
+tile pins      west ``ffe_*`` in sample order, sample 0 at the south; east ``fec_*`` in the same
+               rows; ``clk`` at mid-height on the west; chain pins on the south and north edges
+               at identical x offsets on the same layer
+tile cells     input registers along the west edge, slicer bank in sample rows in the west half
+               with the threshold replicas between row groups, selection tree in the middle,
+               resolve and output registers along the east edge, table and error slicers at
+               mid-height, chain logic in a column between the chain pins
+lane pitch     tile height plus a channel of at most 10 um; lane 0 at the south
+top die        west margin for ``ffe_*`` pins, buffers and the clock trunk; the tile column; east
+               margin for ``fec_*`` pins; a strip at the south end for the top's logic
+top layers     signals M1 to M7; M8 and M9 for power only
+=============  ==============================================================================
+
+Clocking
+--------
+
+The core clock enters the top at the middle of the west edge. A balanced binary tree with
+double-width M7 trunks and one buffer for each arm at every branch point brings it to every
+tile's ``clk`` pin with equal wire length, with a leaf for the strip. Budget at SS: top 340 ps
+and tile 200 ps nominal, 567 ps with the 5% late derate against the 595 ps cap; tile 210 ps
+against its 250 ps cap. The top matches the 16 tile pins and the strip within 20 ps and the tile's
+spread stays under 80 ps, so the skew across the block stays within 100 ps.
+
+The tile's port registers (west inputs, east outputs and the chain registers on both edges) are
+balanced as one group within 25 ps of their mean arrival at every corner, inside sign-off's 47 ps.
+
+Timing budgets
+--------------
+
+All budgets count from the mean clock arrival at the port registers. The period is 941 ps with
+30 ps setup and 8 ps hold uncertainty.
+
+======================  ===========  =============  ==================================================
+path                    array pins   tile pins      derivation
+======================  ===========  =============  ==================================================
+west input              375 ps       420 ps         the top's port buffer and wire take 45 ps
+east output             420 ps       465 ps         the top's port buffer and wire take 45 ps
+chain output (tile)     n/a          470 ps         half the period for each side of a hop
+chain input (tile)      n/a          470 ps         leaves 441 ps for the pin buffer and hop logic
+register port           1.8 ns       n/a            on ``reg_clk``, 4 ns
+======================  ===========  =============  ==================================================
+
+A chain hop from a flip-flop in one tile to a flip-flop in the next is one cycle, closed at the
+top through the tile's timing models. The static IR-drop limit of 3% per rail is shared as 1% in
+the tile and 2% at the top.
