@@ -244,6 +244,20 @@ spread stays under 80 ps, so the skew across the block stays within 100 ps.
 The tile's port registers (west inputs, east outputs and the chain registers on both edges) are
 balanced as one group within 25 ps of their mean arrival at every corner, inside sign-off's 47 ps.
 
+Timing views of the tile
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's Liberty views are written from the routed, extracted tile, one corner (SS, TT, FF) in
+each session, from an SDC without driving cells, so that the clock pin's driver is not counted
+into every arc. They carry the tile's clock latency in their arcs. They are written without
+derates, and the top derates the tile instances by 5% early and late like any other cell, so that
+setup and hold at the top see the same scaling of each arc as flat timing does. A view written
+with the late derate alone would overstate hold slack on every chain hop by about 20 ps.
+
+The views are written with ``scan_en_in`` free, so that every ``scan_in`` pin has setup and hold
+arcs as well as the functional ones, and the tile-to-tile scan links are timed in shift mode.
+The flat-versus-model comparison covers setup and hold on every tile boundary path in both modes.
+
 Timing budgets
 --------------
 
