@@ -69,7 +69,7 @@ Array ports
 
 ``LANES`` is a parameter of ``dfe_array`` (16 here, at most 16). Lane k uses
 ``ffe_data[400*k+399:400*k]``, ``ffe_valid[k]``, ``fec_data[100*k+99:100*k]`` and ``fec_valid[k]``,
-which reach tile ``u_lane_k`` unregistered.
+which reach tile ``g_lane[k].u_lane`` unregistered.
 
 =====================  ===========  ======  ==================================================
 port                   width        dir     function
@@ -249,9 +249,10 @@ freeze      enable 0, fine step                     stays
 A host write to ``SEQ_CTRL[L]`` sets the state and restarts the acquisition count, and writes
 the new state's ``ADAPT_CTRL`` to lane L. Its ``reg_ack`` rises only after lane L has answered
 that write. The step values are taken from ``SEQ_CFG`` when the write is sent. In acquire the
-sequencer counts clock cycles from the cycle after the host write; after the acquisition
-length plus one cycles it enters track and writes lane L again. That write waits for the chain
-like any other.
+sequencer counts clock cycles from the cycle after the host write, in a 16-bit count; in the
+cycle in which the count equals the acquisition length it enters track (so after the length
+plus one cycles) and writes lane L again. That write waits for the chain like any other. A
+length written below the running count is reached only after the count wraps.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -14,7 +14,7 @@ Names
 ===================  ==========================================================================
 item                 names
 ===================  ==========================================================================
-levels               ``dfe_lane`` (tile, instances ``u_lane_0`` to ``u_lane_15``), ``dfe_array``
+levels               ``dfe_lane`` (tile, instances ``g_lane[0].u_lane`` to ``g_lane[15].u_lane``), ``dfe_array``
 clocks               ``clk`` (941 ps), ``reg_clk`` (4 ns, asynchronous to ``clk``)
 modes                ``func``, ``shift`` (both clocks at 10 ns, ``scan_en`` = 1)
 resets               ``core_rst_n`` (``clk``), ``reg_rst_n`` (``reg_clk``), ``rst_in_n`` (tile)
