@@ -115,8 +115,9 @@ is decided in the same way, appears at the east port with ``fec_valid`` low and 
 ``fec_data``, and changes neither the state nor the table.
 
 Latency. A block presented at the west port in cycle t appears at the east port in cycle t + 6,
-for every block. The east port is fully defined in every cycle once six cycles of defined input
-have passed since the tile's reset began.
+for every block. With r the first cycle in which ``rst_in_n`` is low, the thresholds are defined
+from cycle r + 5, so ``fec_data`` is fully defined from cycle r + 10 on, provided ``ffe_data`` is
+defined from cycle r + 4. ``fec_valid`` and every chain output are defined from cycle r + 3.
 
 Error slicing. ``ERR_SLICERS`` (16 here) symbols of each block are error sliced, at positions
 ``E0`` to ``E0 + ERR_SLICERS - 1`` with ``E0 = (50 - ERR_SLICERS) / 2`` (17 to 32 here). For such a

@@ -46,7 +46,7 @@ One composition ``g o f`` is, for each of the four previous levels p, a 4:1 sele
 maps; no part of it depends on earlier blocks. The only recurrence is the state s, updated
 through one 4:1 selection of ``P_49`` by s. The state register is duplicated: the loop copy
 feeds only the loop selection, and the copies that select the 50 decisions are loaded from the
-same next-state logic.
+same next-state logic. Synthesis keeps every register as written, so the copies survive.
 
 The decision pipeline has no reset except the valid bits and the state. Its data registers are
 flushed by the inputs within six cycles, which the reset length covers.
@@ -66,8 +66,8 @@ Error slicers and LMS
 ~~~~~~~~~~~~~~~~~~~~~
 
 The error slicers sit beside the table at mid-height of the tile. They take the samples of
-positions ``E0`` to ``E0 + ERR_SLICERS - 1`` from a four-stage delay line that starts at the input
-register, so that each sample meets its decision in cycle t + 5.
+positions ``E0`` to ``E0 + ERR_SLICERS - 1`` through four registers after the input register, so
+that each sample meets its decision in cycle t + 5.
 
 =====  ==============================================================================
 cycle  work
