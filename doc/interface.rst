@@ -177,6 +177,11 @@ signal once on the way through. For a tile, with a request on ``req_in`` in cycl
   ``rsp_out`` in cycle r + 2, with ``rdata`` 0 for a write. The request goes no further.
 - ``hop`` > 0: the request is on ``req_out`` in cycle r + 1 with ``hop`` less one.
 
+The data fields are registered in every cycle, whatever the valid bits carry: ``req_out``
+carries ``req_in``'s fields with ``hop`` less one (modulo 16), ``rsp_out`` carries ``rsp_in``'s data
+unless the tile answers, and ``rpt_out`` carries ``rpt_in``'s count with ``lane`` plus one (modulo
+16) unless the tile reports. The chain reset clears every field to 0.
+
 A response on ``rsp_in`` in cycle r is on ``rsp_out`` in cycle r + 1, unchanged. The chain
 carries one transaction at a time, so a local response and a forwarded one never meet.
 
@@ -291,7 +296,8 @@ and adds its count to ``ERR_COUNT[L]``, which saturates at 0xFFFF_FFFF.
 Resets
 ~~~~~~
 
-Both resets are asynchronous at the pins and deassert synchronously in their own domains.
+Both resets are asynchronous at the pins. Each passes a two-stage synchronizer in its own
+domain, so it takes effect, and ends, two cycles of its clock after the pin changes.
 
 ==============  ============================  ================================================
 reset           minimum length                effect
