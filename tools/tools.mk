@@ -1,0 +1,19 @@
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= laypnr
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+
+# synthesis: a Tcl script that takes its inputs from the environment
+SYNTH_SCRIPT = tools/synth.tcl
+synth_run = $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(1) 2>&1
+SYNTH_VERSION = $(SYNTH_EXE) --version
+
+# place and route: OpenROAD's command line and Tcl, one session a stage
+pnr_run = $(PNR_EXE) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
+PNR_VERSION = $(PNR_EXE) --version
+
+# warnings that a constraint names nothing or does nothing
+SYNTH_UNMATCHED = \[SDC-002\]
+PNR_UNMATCHED = STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471
+
+include tools/equiv.mk
