@@ -7,7 +7,7 @@ package dfe_pkg;
   localparam int SCAN_CHAINS = 16;
 
   // error-sliced symbols per block, set from the first placed tile
-  localparam int ERR_SLICERS = 16;
+  localparam int ERR_SLICERS = 22;
   localparam int ERR_FIRST = (SAMPLES - ERR_SLICERS) / 2;
 
 endpackage

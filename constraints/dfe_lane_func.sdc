@@ -1,0 +1,44 @@
+# core clock
+create_clock -name clk -period 941 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# scan enable
+if {[info exists ::flow_scan_free] && $::flow_scan_free} {
+    # The layout flow leaves the enable free, so that the shift paths are repaired for hold
+    # as well. The enable then runs through the tile from south to north, and the
+    # feedthrough gets 150 ps of its own beyond the two port budgets.
+    set_max_delay 1120 -from [get_ports scan_en_in] -to [get_ports scan_en_out]
+} else {
+    # mission mode holds the scan enable low
+    set_case_analysis 0 [get_ports scan_en_in]
+}
+
+# port loads and drivers
+set west_inputs [get_ports {ffe_valid ffe_data[*]}]
+set east_outputs [get_ports {fec_valid fec_data[*]}]
+set chain_inputs [get_ports {req_in_* frame_in rsp_in_* rpt_in_* rst_in_n scan_en_in scan_in[*]}]
+set chain_outputs [get_ports {req_out_* frame_out rsp_out_* rpt_out_* rst_out_n scan_en_out scan_out[*]}]
+
+set_load 10 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+
+# port budgets from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set_input_delay {*}$outside -max 420 $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+set_output_delay {*}$outside -max 465 $east_outputs
+set_output_delay {*}$outside -min 0 $east_outputs
+
+set_input_delay {*}$outside -max 470 $chain_inputs
+set_input_delay {*}$outside -min 0 $chain_inputs
+set_output_delay {*}$outside -max 470 $chain_outputs
+set_output_delay {*}$outside -min 0 $chain_outputs

@@ -1,0 +1,78 @@
+set design dfe_lane
+set build $::env(FLOW_BUILD)
+set platform $::env(PLATFORM_DIR)
+
+# libraries
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set libraries $::env(FLOW_LIBS)
+set dont_use $::env(FLOW_DONT_USE)
+set constraints constraints/dfe_lane_func.sdc
+
+# floorplan
+# The outline is 1146 sites by 458 rows, 2:1. The placed tile with scan fills 48% of this
+# core before the clock tree and repair, which add about 4 points, so the routed tile lands
+# near 52%. The core keeps 4 rows and 20 sites clear on each side for the pins' wires.
+set site asap7sc7p5t
+set tile_width 61.884
+set tile_height 123.66
+set core_margin 1.08
+set utilization_target 0.52
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# pins
+set side_layers {west M4 east M4 south M5 north M5}
+set pin_sides {
+    clk west
+    ffe_* west
+    fec_* east
+    req_in_* south  frame_in south  rsp_out_* south  rpt_out_* south
+    rst_in_n south  scan_en_in south  scan_in* south
+    req_out_* north  frame_out north  rsp_in_* north  rpt_in_* north
+    rst_out_n north  scan_en_out north  scan_out* north
+}
+set chain_pairs {
+    req_in_valid req_out_valid
+    req_in_write req_out_write
+    req_in_hop req_out_hop
+    req_in_addr req_out_addr
+    req_in_wdata req_out_wdata
+    frame_in frame_out
+    rsp_out_valid rsp_in_valid
+    rsp_out_rdata rsp_in_rdata
+    rpt_out_valid rpt_in_valid
+    rpt_out_lane rpt_in_lane
+    rpt_out_count rpt_in_count
+    rst_in_n rst_out_n
+    scan_en_in scan_en_out
+}
+# chain pins on every fourth M5 track, none within 2 um of a corner
+set chain_pin_pitch 0.192
+set edge_keepout 2.0
+set samples 50
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set vertical_straps {layer M5 width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set horizontal_straps {layer M6 width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# routing
+# M1 holds the cell pins and rails, so signals start on M2.
+set min_routing_layer M2
+set max_routing_layer M6
+
+# placement
+set place_density 0.62
+
+# scan
+set scan_chains 16
+set scan_enable scan_en_in
+set scan_inputs scan_in
+set scan_outputs scan_out
+set scan_swap {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
