@@ -17,3 +17,9 @@ SYNTH_UNMATCHED = \[SDC-002\]
 PNR_UNMATCHED = STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471
 
 include tools/equiv.mk
+
+# every tool of the flow is on the path
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
