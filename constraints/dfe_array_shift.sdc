@@ -1,0 +1,45 @@
+# scan shift clocks
+# The tester drives both clock ports in shift, at one period and phase, so the two clocks
+# are timed as one domain.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# scan enable
+# Shift mode holds the scan enable high, so every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# The tile's timing model carries no function from scan_en_in to scan_en_out, so the constant
+# is also set at the enable input of every tile, where it holds all the same.
+set_case_analysis 1 [get_pins {g_lane[*].u_lane/scan_en_in}]
+
+# port loads and drivers
+set_load 10 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+
+# port budgets, 40% of the period each way
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set register_outside [at_mean_arrival reg_clk]
+
+# reg_clk: register port, its reset and the head of the scan chains
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] reg_rst_n scan_in[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$register_outside -max 4000 $register_inputs
+set_input_delay {*}$register_outside -min 0 $register_inputs
+set_output_delay {*}$register_outside -max 4000 $register_outputs
+set_output_delay {*}$register_outside -min 0 $register_outputs
+
+# clk: every other port
+set core_inputs [get_ports {core_rst_n scan_en ffe_valid[*] ffe_data[*]}]
+set core_outputs [get_ports {fec_valid[*] fec_data[*] scan_out[*]}]
+set_input_delay {*}$core_outside -max 4000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 4000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
