@@ -42,9 +42,11 @@ lane_env = FLOW_BUILD=$(LANE_BUILD) FLOW_LIBS='$(LANE_LIBS)' FLOW_DONT_USE='$(LA
 lane_check_env = CHECK_LIBS='$(LANE_LIBS)' CHECK_DB=$(LANE_BUILD)/3_place.odb
 
 .PHONY: lane-all lane-synth lane-floorplan lane-pdn lane-place lane-report lane-abstract \
-    lane-equiv lane-check-floorplan lane-check-selftest
+    lane-equiv lane-check-floorplan lane-check-selftest lane-cts lane-route lane-final lane-gds \
+    lane-picture lane-views lane-check-views-selftest
 
-lane-all: lane-place lane-report lane-abstract lane-equiv lane-check-floorplan
+lane-all: lane-place lane-report lane-abstract lane-equiv lane-check-floorplan lane-final lane-gds \
+    lane-views lane-picture
 
 lane-synth: $(LANE_BUILD)/1_synth.v
 lane-floorplan: $(LANE_BUILD)/2_floorplan.odb
@@ -54,6 +56,12 @@ lane-report: $(LANE_BUILD)/reports/3_place_timing.txt
 lane-abstract: $(LANE_BUILD)/abstract/dfe_lane_ss.lib
 lane-equiv: $(LANE_BUILD)/equiv/passed
 lane-check-floorplan: $(LANE_BUILD)/floorplan.passed
+lane-cts: $(LANE_BUILD)/4_cts.odb
+lane-route: $(LANE_BUILD)/5_route.odb
+lane-final: $(LANE_BUILD)/6_final.odb
+lane-gds: $(LANE_BUILD)/6_final.gds
+lane-picture: doc/images/dfe_lane.png
+lane-views: $(LANE_BUILD)/views/passed
 
 # synthesis
 $(LANE_BUILD)/1_synth.sha: FORCE
@@ -126,10 +134,15 @@ $(LANE_BUILD)/reports/3_place_timing.txt: $(LANE_BUILD)/3_report.sha
 $(LANE_BUILD)/abstract.sha: $(LANE_BUILD)/3_place.odb FORCE
 	$(call hash_inputs,$< $(LANE_SDC) $(LANE_SETTINGS) flow/lane/4_abstract.tcl,$(PNR_VERSION))
 
+# One corner a session: with several loaded, every view would get the slow corner's arcs.
 $(LANE_BUILD)/abstract/dfe_lane_ss.lib: $(LANE_BUILD)/abstract.sha
 	@echo "lane: abstract"
-	@$(lane_env) $(call pnr_run,flow/lane/4_abstract.tcl,$(LANE_LOGS)/4_abstract.log)
-	$(call no_unmatched,$(LANE_LOGS)/4_abstract.log,$(PNR_UNMATCHED))
+	@for corner in ss tt ff; do \
+	    libs=$$(echo '$(LANE_LIBS)' | sed "s/_SS_/_$$(echo $$corner | tr a-z A-Z)_/g"); \
+	    $(lane_env) FLOW_LIBS="$$libs" FLOW_CORNER=$$corner \
+	        $(call pnr_run,flow/lane/4_abstract.tcl,$(LANE_LOGS)/4_abstract_$$corner.log) || exit 1; \
+	    ! grep -n -E '$(PNR_UNMATCHED)' $(LANE_LOGS)/4_abstract_$$corner.log || exit 1; \
+	done
 
 # equivalence of the placed, stitched netlist with the source
 $(LANE_BUILD)/equiv.sha: $(LANE_BUILD)/3_place.odb FORCE
@@ -179,5 +192,127 @@ lane-check-selftest: $(LANE_BUILD)/3_place.odb
 	    $(call pnr_run,flow/check/floorplan.tcl,$(LANE_BUILD)/selftest/pin_moved.log)
 	@grep -F -f tests/cases/lane_pin_moved/expected.txt $(LANE_BUILD)/selftest/pin_moved.log
 	@echo "lane: the check refused the moved pin"
+
+# clock tree, port buffers and repair at both corners
+LANE_LAYOUT = flow/lane/timing.tcl flow/check/stage.tcl
+
+$(LANE_BUILD)/4_cts.sha: $(LANE_BUILD)/3_place.odb FORCE
+	$(call hash_inputs,$< $(LANE_SDC) $(LANE_SETTINGS) $(LANE_LAYOUT) flow/lane/4_cts.tcl,$(PNR_VERSION))
+
+$(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/4_cts.sha
+	@echo "lane: clock tree"
+	@$(lane_env) $(call pnr_run,flow/lane/4_cts.tcl,$(LANE_LOGS)/4_cts.log)
+	$(call no_unmatched,$(LANE_LOGS)/4_cts.log,$(PNR_UNMATCHED))
+	@cat $(LANE_BUILD)/reports/4_cts.txt
+
+# global and detailed routing, fill
+$(LANE_BUILD)/5_route.sha: $(LANE_BUILD)/4_cts.odb FORCE
+	$(call hash_inputs,$< $(LANE_SDC) $(LANE_SETTINGS) $(LANE_LAYOUT) flow/lane/5_route.tcl,$(PNR_VERSION))
+
+$(LANE_BUILD)/5_route.odb: $(LANE_BUILD)/5_route.sha
+	@echo "lane: routing"
+	@$(lane_env) $(call pnr_run,flow/lane/5_route.tcl,$(LANE_LOGS)/5_route.log)
+	$(call no_unmatched,$(LANE_LOGS)/5_route.log,$(PNR_UNMATCHED))
+	@grep -E '^(Total wire length =|\[INFO DRT-0199\])' $(LANE_LOGS)/5_route.log | tail -2
+
+# final layout, netlist, parasitics and timing
+$(LANE_BUILD)/6_final.sha: $(LANE_BUILD)/5_route.odb FORCE
+	$(call hash_inputs,$< $(LANE_SDC) $(LANE_SETTINGS) $(LANE_LAYOUT) flow/lane/6_final.tcl,$(PNR_VERSION))
+
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/6_final.sha
+	@echo "lane: final"
+	@$(lane_env) $(call pnr_run,flow/lane/6_final.tcl,$(LANE_LOGS)/6_final.log)
+	$(call no_unmatched,$(LANE_LOGS)/6_final.log,$(PNR_UNMATCHED))
+	@cat $(LANE_BUILD)/reports/6_final.txt
+
+# GDS from the DEF and the kit's cell layouts
+LANE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+LANE_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(LANE_BUILD)/6_gds.sha: $(LANE_BUILD)/6_final.odb FORCE
+	$(call hash_inputs,$(LANE_BUILD)/6_final.def flow/lane/6_gds.py,klayout -v; echo '$(LANE_LEFS) $(LANE_CELL_GDS)')
+
+$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_gds.sha
+	@echo "lane: gds"
+	@klayout -zz -r flow/lane/6_gds.py -rd design_def=$(LANE_BUILD)/6_final.def -rd lefs='$(LANE_LEFS)' \
+	    -rd gds='$(LANE_CELL_GDS)' -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$@ \
+	    > $(LANE_LOGS)/6_gds.log 2>&1 || { tail -3 $(LANE_LOGS)/6_gds.log; exit 1; }
+	@tail -1 $(LANE_LOGS)/6_gds.log
+
+# picture of the routed tile
+$(LANE_BUILD)/picture.sha: $(LANE_BUILD)/6_final.odb FORCE
+	$(call hash_inputs,$(LANE_BUILD)/6_final.def flow/lane/picture.tcl,openroad -version)
+
+doc/images/dfe_lane.png: $(LANE_BUILD)/picture.sha
+	@echo "lane: picture"
+	@mkdir -p $(@D)
+	@PICTURE_DEF=$(LANE_BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=320 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash flow/lane/picture.tcl > $(LANE_LOGS)/picture.log 2>&1 \
+	    || { tail -3 $(LANE_LOGS)/picture.log; exit 1; }
+
+# hand-off views, one corner a session, and their check
+LANE_VIEWS = $(LANE_BUILD)/views
+
+$(LANE_BUILD)/views.sha: $(LANE_BUILD)/6_final.odb FORCE
+	$(call hash_inputs,$< $(LANE_SDC) $(LANE_SETTINGS) flow/lane/views.tcl flow/lane/check_views.tcl,$(PNR_VERSION))
+
+$(LANE_VIEWS)/passed: $(LANE_BUILD)/views.sha
+	@echo "lane: views"
+	@rm -rf $(LANE_VIEWS)
+	@for corner in ss tt ff; do \
+	    $(lane_env) VIEW_CORNER=$$corner $(call pnr_run,flow/lane/views.tcl,$(LANE_LOGS)/views_$$corner.log) || exit 1; \
+	    ! grep -n -E '$(PNR_UNMATCHED)' $(LANE_LOGS)/views_$$corner.log || exit 1; \
+	done
+	@$(lane_env) VIEWS_DIR=$(LANE_VIEWS) tclsh flow/lane/check_views.tcl
+	@touch $@
+
+# The views check has to refuse a north pin off its partner, a scan input without its
+# setup arc, and a fast view that is the slow one.
+lane-check-views-selftest: $(LANE_VIEWS)/passed
+	@rm -rf $(LANE_BUILD)/selftest/views && mkdir -p $(LANE_BUILD)/selftest/views
+	@sed '/PIN scan_out\[3\]$$/,/END scan_out\[3\]/ s/RECT  *[0-9.]* /RECT  9.999 /' \
+	    $(LANE_VIEWS)/dfe_lane.lef > $(LANE_BUILD)/selftest/views/dfe_lane.lef
+	@sed '/pin("scan_in\[3\]")/,/pin("scan_in\[4\]")/ s/setup_rising/setup_falling/' \
+	    $(LANE_VIEWS)/dfe_lane_ss.lib > $(LANE_BUILD)/selftest/views/dfe_lane_ss.lib
+	@cp $(LANE_VIEWS)/dfe_lane_tt.lib $(LANE_BUILD)/selftest/views/
+	@cp $(LANE_VIEWS)/dfe_lane_ss.lib $(LANE_BUILD)/selftest/views/dfe_lane_ff.lib
+	@! $(lane_env) VIEWS_DIR=$(LANE_BUILD)/selftest/views tclsh flow/lane/check_views.tcl \
+	    > $(LANE_BUILD)/selftest/views.log
+	@grep -E '^FAIL' $(LANE_BUILD)/selftest/views.log
+	@grep -q 'scan_out\[3\] at' $(LANE_BUILD)/selftest/views.log
+	@grep -q 'ss view: scan_in\[3\] has no setup_rising arc' $(LANE_BUILD)/selftest/views.log
+	@grep -q 'not ordered by corner' $(LANE_BUILD)/selftest/views.log
+	@echo "lane: the views check refused each fault"
+
+
+# continuous integration
+# Each step runs even when an earlier one fails, and the last line counts them.
+CI_BUILD = build/ci
+CI_STEPS = ci-lane-function ci-array-function lane-all lane-check-selftest ci-lane-early array-place ci-array-early
+SIGNOFF_JOBS ?= $(THREADS)
+
+.PHONY: ci ci-lane-function ci-array-function ci-lane-early ci-array-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-lane-function:
+	signoff run signoff/dfe_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_BUILD)/dfe_lane.function
+
+ci-array-function:
+	signoff run signoff/dfe_array.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_BUILD)/dfe_array.function
+
+ci-lane-early: lane-place
+	signoff run signoff/dfe_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_BUILD)/3_place.def --out $(CI_BUILD)/dfe_lane.early
+
+ci-array-early: array-place
+	signoff run signoff/dfe_array.toml -j $(SIGNOFF_JOBS) --early $(ARRAY_BUILD)/3_place.def -D lane_views=$(LANE_BUILD)/abstract --out $(CI_BUILD)/dfe_array.early
 
 -include $(wildcard flow/array/*.mk)

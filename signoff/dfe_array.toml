@@ -2,6 +2,9 @@ include = "signoff/dfe_array.limits.toml"
 design = "designs/dfe_array.json"
 patience = 4
 
+[vars]
+lane_views = "build/dfe_lane/views"
+
 [files]
 synth = "build/dfe_array/1_synth.v"
 def = "build/dfe_array/6_final.def"
@@ -17,9 +20,9 @@ sdc = ["constraints/dfe_array_shift.sdc"]
 
 [[macro]]
 name = "dfe_lane"
-lef = "build/dfe_lane/views/dfe_lane.lef"
+lef = "$lane_views/dfe_lane.lef"
 gds = "build/dfe_lane/6_final.gds"
-lib = { slow = "build/dfe_lane/views/dfe_lane_ss.lib", typical = "build/dfe_lane/views/dfe_lane_tt.lib", fast = "build/dfe_lane/views/dfe_lane_ff.lib" }
+lib = { slow = "$lane_views/dfe_lane_ss.lib", typical = "$lane_views/dfe_lane_tt.lib", fast = "$lane_views/dfe_lane_ff.lib" }
 model = ["rtl/dfe_pkg.sv", "rtl/clock_gate.sv", "rtl/lane_*.sv", "rtl/dfe_lane.sv"]
 
 [[inserted]]
