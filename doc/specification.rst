@@ -231,6 +231,27 @@ top die        west margin for ``ffe_*`` pins, buffers and the clock trunk; the 
 top layers     signals M1 to M7; M8 and M9 for power only
 =============  ==============================================================================
 
+Sizes
+~~~~~
+
+With ``ERR_SLICERS`` at its planned 16 the first synthesis gave 21,287 cells and the placed
+tile with scan 22,298 logic cells. Placed runs at 18, 20, 22 and 24 gave 22,776, 23,133, 23,675
+and 24,339, so ``ERR_SLICERS`` is 22, which brings the placed tile nearest 24,000 cells (22,443
+after synthesis).
+
+The tile's outline is 61.884 x 123.66 um (1146 sites by 458 rows, 2:1). The placed tile with
+scan fills 49.9% of its core (3,622 um2 of cells), and the clock tree and repair are expected to
+add about 2 points, so the routed tile lands near 52%. The core keeps 1.08 um clear on each
+side for the pins' wires.
+
+A tile is placed at the top on steps of 0.432 um in x (the least common multiple of the
+0.054 um site and the 0.048 um M5 pitch of its chain pins) and 2.16 um in y (the 0.27 um row
+and the 0.048 um M4 pitch of its west and east pins), so its pins land on the top's tracks. The
+west margin is 12.096 um and the east margin 8.046 um, so the die is 82.026 um wide. The strip
+is 41.04 um tall. The lane pitch is the tile height plus 5 um rounded up to a step, 129.6 um,
+which leaves a 5.94 um channel, and lane k sits at y = 41.04 + 129.6 k um. The die is
+41.04 + 16 x 129.6 = 2114.64 um tall.
+
 Clocking
 --------
 

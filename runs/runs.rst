@@ -1,0 +1,12 @@
+Runs
+====
+
+One row per layout run that decided something. Setup is the worst slack at SS and hold the
+worst at the corner named, in ps. Area is the cell area or count without taps and fill.
+
+==========  =========  ==========  =========  =========  ==========  ========  ====  ============================================
+run         level      stage       setup WNS  setup TNS  hold WNS    overflow  DRC   area
+==========  =========  ==========  =========  =========  ==========  ========  ====  ============================================
+lane 001    dfe_lane   placement   +21.2      0          +0.9 (SS)   n/a       n/a   3,622 um2, 23,675 cells, 49.9% of the core
+array 001   dfe_array  placement   +82.2      0          +36.9 (SS)  n/a       n/a   7,317 logic cells and 8,147 port buffers
+==========  =========  ==========  =========  =========  ==========  ========  ====  ============================================
