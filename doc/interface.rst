@@ -119,8 +119,8 @@ for every block. With r the first cycle in which ``rst_in_n`` is low, the thresh
 from cycle r + 5, so ``fec_data`` is fully defined from cycle r + 10 on, provided ``ffe_data`` is
 defined from cycle r + 4. ``fec_valid`` and every chain output are defined from cycle r + 3.
 
-Error slicing. ``ERR_SLICERS`` (16 here) symbols of each block are error sliced, at positions
-``E0`` to ``E0 + ERR_SLICERS - 1`` with ``E0 = (50 - ERR_SLICERS) / 2`` (17 to 32 here). For such a
+Error slicing. ``ERR_SLICERS`` (22 here) symbols of each block are error sliced, at positions
+``E0`` to ``E0 + ERR_SLICERS - 1`` with ``E0 = (50 - ERR_SLICERS) / 2`` (14 to 35 here). For such a
 symbol with sample x, level c and previous level p, the error is ``e = x - ref[p][c]`` in 9 bits.
 Its sign is +1 for ``e >= 0`` and -1 otherwise. It is a margin event if ``|e| > ERR_LIMIT``.
 Only valid blocks are error sliced.
@@ -315,7 +315,9 @@ leaves reset, which covers the reset's passage along the whole chain.
 
 A reset of one domain alone:
 
-- ``reg_rst_n`` during a transfer: the transfer is not acknowledged. If the core side had
+- ``reg_rst_n`` during a transfer: once the port is in reset (two ``reg_clk`` cycles after the
+  pin falls) the transfer is not acknowledged; a completion seen before that is acknowledged as
+  usual. If the core side had
   taken it, it is performed and its completion is discarded. The next request is accepted only
   after the core side has finished the old one. A request raised in the first cycle after the
   reset ends is served normally. A host that keeps ``reg_req`` high through the reset has it

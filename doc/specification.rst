@@ -18,7 +18,7 @@ levels               ``dfe_lane`` (tile, instances ``g_lane[0].u_lane`` to ``g_l
 clocks               ``clk`` (941 ps), ``reg_clk`` (4 ns, asynchronous to ``clk``)
 modes                ``func``, ``shift`` (both clocks at 10 ns, ``scan_en`` = 1)
 resets               ``core_rst_n`` (``clk``), ``reg_rst_n`` (``reg_clk``), ``rst_in_n`` (tile)
-sizing parameter     ``ERR_SLICERS`` in ``dfe_pkg``, 16, allowed 8 to 24
+sizing parameter     ``ERR_SLICERS`` in ``dfe_pkg``, 22 (planned 16, allowed 8 to 24)
 ===================  ==========================================================================
 
 Lane datapath
