@@ -246,7 +246,7 @@ $(LANE_BUILD)/picture.sha: $(LANE_BUILD)/6_final.odb FORCE
 doc/images/dfe_lane.png: $(LANE_BUILD)/picture.sha
 	@echo "lane: picture"
 	@mkdir -p $(@D)
-	@PICTURE_DEF=$(LANE_BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=320 QT_QPA_PLATFORM=offscreen \
+	@$(lane_env) PICTURE_DEF=$(LANE_BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=320 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash flow/lane/picture.tcl > $(LANE_LOGS)/picture.log 2>&1 \
 	    || { tail -3 $(LANE_LOGS)/picture.log; exit 1; }
 
@@ -272,7 +272,7 @@ lane-check-views-selftest: $(LANE_VIEWS)/passed
 	@rm -rf $(LANE_BUILD)/selftest/views && mkdir -p $(LANE_BUILD)/selftest/views
 	@sed '/PIN scan_out\[3\]$$/,/END scan_out\[3\]/ s/RECT  *[0-9.]* /RECT  9.999 /' \
 	    $(LANE_VIEWS)/dfe_lane.lef > $(LANE_BUILD)/selftest/views/dfe_lane.lef
-	@sed '/pin("scan_in\[3\]")/,/pin("scan_in\[4\]")/ s/setup_rising/setup_falling/' \
+	@sed '/pin("scan_in\[3\]")/,/^ *pin(/ s/setup_rising/setup_falling/' \
 	    $(LANE_VIEWS)/dfe_lane_ss.lib > $(LANE_BUILD)/selftest/views/dfe_lane_ss.lib
 	@cp $(LANE_VIEWS)/dfe_lane_tt.lib $(LANE_BUILD)/selftest/views/
 	@cp $(LANE_VIEWS)/dfe_lane_ss.lib $(LANE_BUILD)/selftest/views/dfe_lane_ff.lib

@@ -10,12 +10,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # scan enable
-if {[info exists ::flow_scan_free] && $::flow_scan_free} {
-    # The layout flow leaves the enable free, so that the shift paths are repaired for hold
-    # as well. The enable then runs through the tile from south to north, and the
-    # feedthrough gets 150 ps of its own beyond the two port budgets.
-    set_max_delay 1120 -from [get_ports scan_en_in] -to [get_ports scan_en_out]
-} else {
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
     # mission mode holds the scan enable low
     set_case_analysis 0 [get_ports scan_en_in]
 }
@@ -42,3 +37,16 @@ set_input_delay {*}$outside -max 470 $chain_inputs
 set_input_delay {*}$outside -min 0 $chain_inputs
 set_output_delay {*}$outside -max 470 $chain_outputs
 set_output_delay {*}$outside -min 0 $chain_outputs
+
+# scan enable feedthrough
+if {[info exists ::flow_scan_free] && $::flow_scan_free} {
+    # The layout flow leaves the enable free, so that the shift paths are repaired for hold
+    # as well. The enable then runs through the tile from south to north, and the
+    # feedthrough gets 150 ps of its own beyond the two port budgets. Once the tree is
+    # built, the router adds the reference register's latency to the enable's arrival but
+    # not to this bound, so the bound is raised by the mean latency at the flow's setup
+    # corner.
+    set latency_corner [expr {[info exists ::flow_setup_corner] ? $::flow_setup_corner : ""}]
+    set_max_delay [expr {1120 + [mean_clock_arrival clk $latency_corner]}] \
+        -from [get_ports scan_en_in] -to [get_ports scan_en_out]
+}

@@ -9,6 +9,15 @@ set libraries $::env(FLOW_LIBS)
 set dont_use $::env(FLOW_DONT_USE)
 set constraints constraints/dfe_lane_func.sdc
 
+# corners
+# Repair times the slow and the fast corner together. The views take one corner a session.
+set corner_libraries [dict create \
+    ss $libraries \
+    tt [string map {_SS_ _TT_} $libraries] \
+    ff [string map {_SS_ _FF_} $libraries]]
+set repair_corners {ss ff}
+set final_corners {ss tt ff}
+
 # floorplan
 # The outline is 1146 sites by 458 rows, 2:1. The placed tile with scan fills 48% of this
 # core before the clock tree and repair, which add about 4 points, so the routed tile lands
@@ -62,9 +71,31 @@ set horizontal_straps {layer M6 width 0.288 spacing 0.096 pitch 5.4 offset 0.513
 # M1 holds the cell pins and rails, so signals start on M2.
 set min_routing_layer M2
 set max_routing_layer M6
+# Global routing must end without overflow, and detailed routing starts only where setup
+# at SS is within this much of being met.
+set route_setup_floor -10
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # placement
 set place_density 0.62
+
+# port buffers
+set port_buffer BUFx2_ASAP7_75t_L
+
+# clock tree
+# The tree is estimated on M5 rather than the platform's clock value, which is close to M2.
+set clock_wire_layer M5
+set clock_max_skew 40
+# registers of these ports are reported as one group
+set port_register_inputs {ffe_* req_in_* frame_in rsp_in_* rpt_in_* rst_in_n}
+set port_register_outputs {fec_* req_out_* frame_out rsp_out_* rpt_out_* rst_out_n}
+
+# repair
+# Hold repair may also use the delay cells, which the bar on thin cells keeps out. A west
+# input needs about 30 ps at FF, which takes three buffers or one delay cell.
+set setup_margin 10
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # scan
 set scan_chains 16
