@@ -316,3 +316,19 @@ ci-array-early: array-place
 	signoff run signoff/dfe_array.toml -j $(SIGNOFF_JOBS) --early $(ARRAY_BUILD)/3_place.def -D lane_views=$(LANE_BUILD)/abstract --out $(CI_BUILD)/dfe_array.early
 
 -include $(wildcard flow/array/*.mk)
+
+# the project's own sign-off scripts
+-include scripts/checks.mk
+
+# hand-off views of both levels
+.PHONY: views signoff
+views: lane-final lane-gds lane-views array-final array-gds
+
+# Every level from the committed files to GDS, then the sign-off command on each level and
+# the project's own scripts. All of them run; the target fails if any of them fails.
+signoff: views
+	@failed=0; \
+	signoff run signoff/dfe_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/dfe_lane || failed=1; \
+	signoff run signoff/dfe_array.toml -j $(SIGNOFF_JOBS) --out build/signoff/dfe_array || failed=1; \
+	$(MAKE) --no-print-directory checks || failed=1; \
+	test $$failed -eq 0
