@@ -12,19 +12,36 @@ Hand-off views
 ``make views`` builds every view from a clean checkout, and ``make signoff`` also runs the
 sign-off command on both levels and the project's own checks.
 
-=====================  ==============================================  ===============================
-view                   file                                            note
-=====================  ==============================================  ===============================
-tile abstract          ``build/dfe_lane/views/dfe_lane.lef``           pins and obstructions, M1 to M6
-tile layout            ``build/dfe_lane/6_final.gds``
-tile netlist           ``build/dfe_lane/6_final.v``                    with scan chains
-tile timing            ``build/dfe_lane/views/dfe_lane_{ss,tt,ff}.lib``  no derates, clock latency in
-                                                                       the arcs
-tile parasitics        ``build/dfe_lane/6_final_{ss,ff}.spef``
-top layout             ``build/dfe_array/6_final.gds``
-top netlist            ``build/dfe_array/6_final.v``
-constraints            ``constraints/dfe_{lane,array}_{func,shift}.sdc``
-=====================  ==============================================  ===============================
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - note
+   * - tile abstract
+     - ``build/dfe_lane/views/dfe_lane.lef``
+     - pins and obstructions, M1 to M6
+   * - tile layout
+     - ``build/dfe_lane/6_final.gds``
+     -
+   * - tile netlist
+     - ``build/dfe_lane/6_final.v``
+     - with scan chains
+   * - tile timing
+     - ``build/dfe_lane/views/dfe_lane_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - no derates, clock latency in the arcs
+   * - tile parasitics
+     - ``build/dfe_lane/6_final_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     -
+   * - top layout
+     - ``build/dfe_array/6_final.gds``
+     -
+   * - top netlist
+     - ``build/dfe_array/6_final.v``
+     -
+   * - constraints
+     - ``constraints/dfe_lane_func.sdc``, ``dfe_lane_shift.sdc``, ``dfe_array_func.sdc``, ``dfe_array_shift.sdc``
+     - by level and mode
 
 The tile's timing views carry no on-chip-variation derates. A parent that times the tile
 through them applies its own 5% early and late derates to the tile instances, as
