@@ -12,6 +12,9 @@ SYNTH_VERSION = $(SYNTH_EXE) --version
 pnr_run = $(PNR_EXE) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
 PNR_VERSION = $(PNR_EXE) --version
 
+# simulation: a bench from a file list, in four states; $error or a failed assertion exits 1
+sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) > $(3) 2>&1
+
 # warnings that a constraint names nothing or does nothing
 SYNTH_UNMATCHED = \[SDC-002\]
 PNR_UNMATCHED = STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471
