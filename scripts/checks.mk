@@ -1,0 +1,260 @@
+# project checks beside sign-off
+CHECKS_BUILD = build/checks
+CHECK_NAMES = tile_utilization vt_share clock_insertion flat_timing model_vs_flat ir_sum scan_shift four_state
+ARRAY_BUILD ?= build/dfe_array
+LANE_BUILD ?= build/dfe_lane
+
+# The libraries are the slow corner's, at both threshold voltages. The scripts find the other
+# corners by name, and CORNER in a file name stands for ss, tt or ff.
+CHECK_LIBS = $(LANE_LIBS) $(subst _LVT_,_SLVT_,$(LANE_LIBS))
+TILE_NETLIST = $(LANE_BUILD)/6_final.v
+TILE_SPEF = $(LANE_BUILD)/6_final_CORNER.spef
+TILE_VIEW = $(LANE_BUILD)/views/dfe_lane_CORNER.lib
+TOP_NETLIST = $(ARRAY_BUILD)/6_final.v
+TOP_SPEF = $(ARRAY_BUILD)/6_final_CORNER.spef
+
+tile_env = CHECK_LIBS='$(CHECK_LIBS)' CHECK_TOP=dfe_lane CHECK_TOP_NETLIST=$(TILE_NETLIST) CHECK_TOP_SPEF=$(1)
+flat_env = CHECK_LIBS='$(CHECK_LIBS)' CHECK_TOP=dfe_array CHECK_TOP_NETLIST=$(TOP_NETLIST) CHECK_TOP_SPEF=$(TOP_SPEF) \
+    CHECK_BLOCK=dfe_lane CHECK_BLOCK_NETLIST=$(TILE_NETLIST) CHECK_BLOCK_SPEF=$(TILE_SPEF)
+
+# the session's verdict, or a FAIL line with its first errors when it stopped without one
+show_verdict = grep -E '^(PASS|FAIL) ' $(2) || { echo "FAIL $(1): no verdict, see $(2)"; grep -m 3 -E '^Error' $(2); }
+
+# every line of a case's expected.txt must be in the log of the refused run
+expect_refusal = while read -r line; do grep -q -F -e "$$line" $(2) \
+    || { echo "$(2) lacks '$$line'"; exit 1; }; done < $(1)/expected.txt
+
+.PHONY: checks checks-selftest $(addprefix check-,$(CHECK_NAMES)) $(addsuffix -selftest,$(addprefix check-,$(CHECK_NAMES)))
+
+checks:
+	@passed=0; failed=0; \
+	for name in $(CHECK_NAMES); do \
+	    if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-$$name; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+checks-selftest:
+	@passed=0; failed=0; \
+	for name in $(CHECK_NAMES); do \
+	    if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-$$name-selftest; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "check-$$name-selftest FAILED"; fi; \
+	done; \
+	echo "checks-selftest: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# tile utilization
+check-tile_utilization:
+	@mkdir -p $(CHECKS_BUILD)/tile_utilization
+	@CHECK_LEFS='$(LANE_LEFS)' CHECK_DEF=$(LANE_BUILD)/6_final.def \
+	    $(call pnr_run,scripts/tile_utilization.tcl,$(CHECKS_BUILD)/tile_utilization/check.log); \
+	    status=$$?; $(call show_verdict,tile_utilization,$(CHECKS_BUILD)/tile_utilization/check.log); exit $$status
+
+check-tile_utilization-selftest:
+	@mkdir -p $(CHECKS_BUILD)/selftest/tile_utilization
+	@awk -f tests/cases/tile_utilization_wide_core/widen_rows.awk $(LANE_BUILD)/6_final.def \
+	    > $(CHECKS_BUILD)/selftest/tile_utilization/wide.def
+	@! CHECK_LEFS='$(LANE_LEFS)' CHECK_DEF=$(CHECKS_BUILD)/selftest/tile_utilization/wide.def \
+	    $(call pnr_run,scripts/tile_utilization.tcl,$(CHECKS_BUILD)/selftest/tile_utilization/check.log)
+	@grep -E '^FAIL' $(CHECKS_BUILD)/selftest/tile_utilization/check.log
+	@$(call expect_refusal,tests/cases/tile_utilization_wide_core,$(CHECKS_BUILD)/selftest/tile_utilization/check.log)
+	@echo "tile_utilization: the check refused the widened core"
+
+# share of SLVT cells
+check-vt_share:
+	@python3 scripts/vt_share.py --tile $(TILE_NETLIST) $(if $(wildcard $(TOP_NETLIST)),--top $(TOP_NETLIST))
+
+check-vt_share-selftest:
+	@mkdir -p $(CHECKS_BUILD)/selftest/vt_share
+	@awk -f tests/cases/vt_share_slvt_tile/to_slvt.awk $(TILE_NETLIST) > $(CHECKS_BUILD)/selftest/vt_share/6_final.v
+	@! python3 scripts/vt_share.py --tile $(CHECKS_BUILD)/selftest/vt_share/6_final.v \
+	    > $(CHECKS_BUILD)/selftest/vt_share/check.log
+	@grep -E '^FAIL' $(CHECKS_BUILD)/selftest/vt_share/check.log
+	@$(call expect_refusal,tests/cases/vt_share_slvt_tile,$(CHECKS_BUILD)/selftest/vt_share/check.log)
+	@echo "vt_share: the check refused a tile of half SLVT cells"
+
+# clock insertion and skew, on the flat array, or on the tile alone until the top is routed
+check-clock_insertion:
+	@mkdir -p $(CHECKS_BUILD)/clock_insertion
+	@$(if $(wildcard $(TOP_NETLIST)),$(flat_env) CHECK_SDC=constraints/dfe_array_func.sdc, \
+	    $(call tile_env,$(TILE_SPEF)) CHECK_SDC=constraints/dfe_lane_func.sdc) \
+	    $(call pnr_run,scripts/clock_insertion.tcl,$(CHECKS_BUILD)/clock_insertion/check.log); \
+	    status=$$?; grep -E '^(tile|block) ' $(CHECKS_BUILD)/clock_insertion/check.log | head -20; \
+	    $(call show_verdict,clock_insertion,$(CHECKS_BUILD)/clock_insertion/check.log); exit $$status
+
+check-clock_insertion-selftest:
+	@mkdir -p $(CHECKS_BUILD)/selftest/clock_insertion
+	@for corner in ss tt ff; do \
+	    awk -f tests/cases/clock_insertion_slow_clock/slow_clock.awk $(LANE_BUILD)/6_final_$$corner.spef \
+	        > $(CHECKS_BUILD)/selftest/clock_insertion/6_final_$$corner.spef || exit 1; \
+	done
+	@! $(call tile_env,$(CHECKS_BUILD)/selftest/clock_insertion/6_final_CORNER.spef) \
+	    CHECK_SDC=constraints/dfe_lane_func.sdc \
+	    $(call pnr_run,scripts/clock_insertion.tcl,$(CHECKS_BUILD)/selftest/clock_insertion/check.log)
+	@grep -E '^FAIL' $(CHECKS_BUILD)/selftest/clock_insertion/check.log
+	@$(call expect_refusal,tests/cases/clock_insertion_slow_clock,$(CHECKS_BUILD)/selftest/clock_insertion/check.log)
+	@echo "clock_insertion: the check refused the slow clock tree"
+
+# flat timing of the array, one session for each mode and corner
+FLAT_MODES = func shift
+FLAT_CORNERS = ss ff
+FLAT_RESULTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_BUILD)/flat/$(mode).$(corner).txt))
+FLAT_INPUTS = $(TOP_NETLIST) $(TILE_NETLIST) $(foreach mode,$(FLAT_MODES),constraints/dfe_array_$(mode).sdc) \
+    scripts/flat_design.tcl scripts/flat_timing.tcl
+mode_of = $(firstword $(subst ., ,$(1)))
+corner_of = $(lastword $(subst ., ,$(1)))
+
+$(CHECKS_BUILD)/flat/%.txt: $(FLAT_INPUTS)
+	@mkdir -p $(@D)
+	@echo "flat timing: $(call mode_of,$*) at $(call corner_of,$*)"
+	@$(flat_env) CHECK_RESULTS=$(@D) CHECK_MODE=$(call mode_of,$*) CHECK_CORNER=$(call corner_of,$*) \
+	    CHECK_SDC=constraints/dfe_array_$(call mode_of,$*).sdc \
+	    $(call pnr_run,scripts/flat_timing.tcl,$(@D)/$*.log) || { grep -m 3 -E '^Error' $(@D)/$*.log; exit 1; }
+
+check-flat_timing:
+	@test -f $(TOP_NETLIST) || { echo "FAIL flat_timing: the top is not routed ($(TOP_NETLIST) is missing)"; exit 1; }
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(FLAT_RESULTS) || true
+	@CHECK_STAGE=summary CHECK_RESULTS=$(CHECKS_BUILD)/flat CHECK_MODES='$(FLAT_MODES)' CHECK_CORNERS='$(FLAT_CORNERS)' \
+	    tclsh scripts/flat_timing.tcl
+
+# The case runs on the tile alone, whose flat timing is one level deep.
+check-flat_timing-selftest:
+	@rm -rf $(CHECKS_BUILD)/selftest/flat_timing && mkdir -p $(CHECKS_BUILD)/selftest/flat_timing
+	@for corner in $(FLAT_CORNERS); do \
+	    awk -f tests/cases/flat_timing_heavy_wires/heavy_wires.awk $(LANE_BUILD)/6_final_$$corner.spef \
+	        > $(CHECKS_BUILD)/selftest/flat_timing/6_final_$$corner.spef || exit 1; \
+	done
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    $(call tile_env,$(CHECKS_BUILD)/selftest/flat_timing/6_final_CORNER.spef) \
+	        CHECK_RESULTS=$(CHECKS_BUILD)/selftest/flat_timing CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	        CHECK_SDC=constraints/dfe_lane_$$mode.sdc \
+	        $(call pnr_run,scripts/flat_timing.tcl,$(CHECKS_BUILD)/selftest/flat_timing/$$mode.$$corner.log) || exit 1; \
+	done; done
+	@! CHECK_STAGE=summary CHECK_RESULTS=$(CHECKS_BUILD)/selftest/flat_timing CHECK_MODES='$(FLAT_MODES)' \
+	    CHECK_CORNERS='$(FLAT_CORNERS)' tclsh scripts/flat_timing.tcl > $(CHECKS_BUILD)/selftest/flat_timing/check.log
+	@grep -E '^FAIL' $(CHECKS_BUILD)/selftest/flat_timing/check.log
+	@$(call expect_refusal,tests/cases/flat_timing_heavy_wires,$(CHECKS_BUILD)/selftest/flat_timing/check.log)
+	@echo "flat_timing: the check refused the heavy wires"
+
+# the tiles as their views against the flat array, pin by pin
+MODEL_RESULTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_BUILD)/model/$(mode).$(corner).pins.txt))
+
+$(CHECKS_BUILD)/model/%.pins.txt: $(TOP_NETLIST) $(LANE_BUILD)/views/passed \
+    $(foreach mode,$(FLAT_MODES),constraints/dfe_array_$(mode).sdc) scripts/flat_design.tcl scripts/model_vs_flat.tcl
+	@mkdir -p $(@D)
+	@echo "views: $(call mode_of,$*) at $(call corner_of,$*)"
+	@$(flat_env) CHECK_BLOCK_VIEW=$(TILE_VIEW) CHECK_RESULTS=$(@D) CHECK_MODE=$(call mode_of,$*) \
+	    CHECK_CORNER=$(call corner_of,$*) CHECK_SDC=constraints/dfe_array_$(call mode_of,$*).sdc \
+	    $(call pnr_run,scripts/model_vs_flat.tcl,$(@D)/$*.log) || { grep -m 3 -E '^Error' $(@D)/$*.log; exit 1; }
+
+check-model_vs_flat:
+	@test -f $(TOP_NETLIST) || { echo "FAIL model_vs_flat: the top is not routed ($(TOP_NETLIST) is missing)"; exit 1; }
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(FLAT_RESULTS) $(MODEL_RESULTS) || true
+	@mkdir -p $(CHECKS_BUILD)/model
+	@CHECK_STAGE=compare CHECK_RESULTS=$(CHECKS_BUILD)/model CHECK_FLAT_RESULTS=$(CHECKS_BUILD)/flat \
+	    CHECK_BLOCK_VIEW=$(TILE_VIEW) CHECK_MODES='$(FLAT_MODES)' CHECK_CORNERS='$(FLAT_CORNERS)' \
+	    tclsh scripts/model_vs_flat.tcl > $(CHECKS_BUILD)/model/check.log; \
+	    status=$$?; tail -25 $(CHECKS_BUILD)/model/check.log; exit $$status
+
+# The typical view stands in for the slow one, with the setup arc of scan_in[3] moved to the
+# falling edge, and is compared with the flat array in the functional mode at the slow corner.
+check-model_vs_flat-selftest:
+	@test -f $(TOP_NETLIST) || { echo "model_vs_flat: the case needs the routed top ($(TOP_NETLIST) is missing)"; exit 1; }
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(CHECKS_BUILD)/flat/func.ss.txt
+	@rm -rf $(CHECKS_BUILD)/selftest/model_vs_flat && mkdir -p $(CHECKS_BUILD)/selftest/model_vs_flat/views
+	@sed -f tests/cases/model_vs_flat_wrong_view/wrong_view.sed $(LANE_BUILD)/views/dfe_lane_tt.lib \
+	    > $(CHECKS_BUILD)/selftest/model_vs_flat/views/dfe_lane_ss.lib
+	@cp $(LANE_BUILD)/views/dfe_lane_tt.lib $(LANE_BUILD)/views/dfe_lane_ff.lib $(CHECKS_BUILD)/selftest/model_vs_flat/views/
+	@$(flat_env) CHECK_BLOCK_VIEW=$(CHECKS_BUILD)/selftest/model_vs_flat/views/dfe_lane_CORNER.lib \
+	    CHECK_RESULTS=$(CHECKS_BUILD)/selftest/model_vs_flat CHECK_MODE=func CHECK_CORNER=ss \
+	    CHECK_SDC=constraints/dfe_array_func.sdc \
+	    $(call pnr_run,scripts/model_vs_flat.tcl,$(CHECKS_BUILD)/selftest/model_vs_flat/func.ss.log)
+	@! CHECK_STAGE=compare CHECK_RESULTS=$(CHECKS_BUILD)/selftest/model_vs_flat CHECK_FLAT_RESULTS=$(CHECKS_BUILD)/flat \
+	    CHECK_BLOCK_VIEW=$(CHECKS_BUILD)/selftest/model_vs_flat/views/dfe_lane_CORNER.lib CHECK_MODES=func \
+	    CHECK_CORNERS=ss tclsh scripts/model_vs_flat.tcl > $(CHECKS_BUILD)/selftest/model_vs_flat/check.log
+	@grep -E '^FAIL' $(CHECKS_BUILD)/selftest/model_vs_flat/check.log
+	@$(call expect_refusal,tests/cases/model_vs_flat_wrong_view,$(CHECKS_BUILD)/selftest/model_vs_flat/check.log)
+	@echo "model_vs_flat: the check refused the typical view in the slow view's place"
+
+# IR drop of both levels, each from its own sign-off run
+check-ir_sum:
+	@python3 scripts/ir_sum.py --tile build/signoff/dfe_lane/report.json --top build/signoff/dfe_array/report.json
+
+check-ir_sum-selftest:
+	@mkdir -p $(CHECKS_BUILD)/selftest/ir_sum
+	@! python3 scripts/ir_sum.py --tile tests/cases/ir_sum_over_budget/tile.json \
+	    --top tests/cases/ir_sum_over_budget/top.json > $(CHECKS_BUILD)/selftest/ir_sum/check.log
+	@grep -E '^FAIL' $(CHECKS_BUILD)/selftest/ir_sum/check.log
+	@$(call expect_refusal,tests/cases/ir_sum_over_budget,$(CHECKS_BUILD)/selftest/ir_sum/check.log)
+	@echo "ir_sum: the check refused a sum over the budget"
+
+# Simulation models of the kit's cells, from their Liberty functions. The clock gate has
+# none there and comes from its own model.
+SIM_CELLS = $(CHECKS_BUILD)/cells/cells.v tb/cells/icg_model.sv
+
+$(CHECKS_BUILD)/cells/cells.v:
+	@mkdir -p $(@D)
+	@yosys -q -p 'read_liberty -ignore_miss_func $(CHECK_LIBS); write_verilog -noattr $@' > $(@D)/cells.log 2>&1 \
+	    || { tail -3 $(@D)/cells.log; exit 1; }
+
+sim_missing = test -n '$(value sim_run)' || { echo "FAIL $(1): tools/tools.mk defines no sim_run"; exit 1; }
+
+# Traces the chains of a netlist, then shifts a pattern through every one of them.
+# $(1) folder, $(2) design, $(3) bench, $(4) netlists
+scan_shift_run = mkdir -p $(1) && \
+    if ! python3 scripts/scan_chains.py --top $(2) --netlist $(4) --cells $(SIM_CELLS) \
+        --package $(1)/scan_chains.sv > $(1)/chains.log; then grep -E '^FAIL' $(1)/chains.log || tail -3 $(1)/chains.log; false; \
+    else printf '%s\n' $(SIM_CELLS) $(4) $(1)/scan_chains.sv scripts/scan_shift_tb.sv > $(1)/files.f && \
+        tail -1 $(1)/chains.log && \
+        { $(call sim_run,$(1)/files.f,$(3),$(1)/sim.log); status=$$?; \
+          $(call show_verdict,scan_shift,$(1)/sim.log); test $$status -eq 0; }; fi
+
+check-scan_shift: $(CHECKS_BUILD)/cells/cells.v
+	@$(call sim_missing,scan_shift)
+	@status=0; \
+	$(call scan_shift_run,$(CHECKS_BUILD)/scan_shift/dfe_lane,dfe_lane,scan_shift_lane_tb,$(TILE_NETLIST)) || status=1; \
+	if test -f $(TOP_NETLIST); then \
+	    $(call scan_shift_run,$(CHECKS_BUILD)/scan_shift/dfe_array,dfe_array,scan_shift_array_tb,$(TILE_NETLIST) $(TOP_NETLIST)) \
+	        || status=1; \
+	else echo "FAIL scan_shift: dfe_array has no final netlist yet ($(TOP_NETLIST) is missing)"; status=1; fi; \
+	exit $$status
+
+check-scan_shift-selftest: $(CHECKS_BUILD)/cells/cells.v
+	@$(call sim_missing,scan_shift)
+	@rm -rf $(CHECKS_BUILD)/selftest/scan_shift && mkdir -p $(CHECKS_BUILD)/selftest/scan_shift
+	@awk -f tests/cases/scan_shift_gate_closed/cut_test_enable.awk $(TILE_NETLIST) \
+	    > $(CHECKS_BUILD)/selftest/scan_shift/6_final.v
+	@! { $(call scan_shift_run,$(CHECKS_BUILD)/selftest/scan_shift,dfe_lane,scan_shift_lane_tb, \
+	    $(CHECKS_BUILD)/selftest/scan_shift/6_final.v); } > $(CHECKS_BUILD)/selftest/scan_shift/check.log
+	@grep -E '^FAIL' $(CHECKS_BUILD)/selftest/scan_shift/check.log
+	@$(call expect_refusal,tests/cases/scan_shift_gate_closed,$(CHECKS_BUILD)/selftest/scan_shift/check.log)
+	@echo "scan_shift: the check refused the clock gates without test enable"
+
+# four states from the start: the array's RTL, then the tile's synthesized netlist
+FOUR_STATE_RTL = rtl/dfe_pkg.sv rtl/sync_cell.sv rtl/clock_gate.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/dfe_lane.sv \
+    $(sort $(wildcard rtl/top_*.sv)) rtl/dfe_array.sv tb/cells/icg_model.sv
+
+# $(1) folder, $(2) bench, $(3) sources
+four_state_run = mkdir -p $(1) && printf '%s\n' $(3) scripts/four_state_tb.sv > $(1)/files.f && \
+    { $(call sim_run,$(1)/files.f,$(2),$(1)/sim.log); status=$$?; \
+      $(call show_verdict,four_state,$(1)/sim.log); test $$status -eq 0; }
+
+check-four_state: $(CHECKS_BUILD)/cells/cells.v
+	@$(call sim_missing,four_state)
+	@status=0; \
+	$(call four_state_run,$(CHECKS_BUILD)/four_state/rtl,four_state_array_tb,$(FOUR_STATE_RTL)) || status=1; \
+	$(call four_state_run,$(CHECKS_BUILD)/four_state/netlist,four_state_lane_tb,$(SIM_CELLS) $(LANE_BUILD)/1_synth.v) \
+	    || status=1; \
+	exit $$status
+
+check-four_state-selftest:
+	@$(call sim_missing,four_state)
+	@rm -rf $(CHECKS_BUILD)/selftest/four_state && mkdir -p $(CHECKS_BUILD)/selftest/four_state
+	@sed -f tests/cases/four_state_report_unreset/drop_reset.sed rtl/lane_chain.sv \
+	    > $(CHECKS_BUILD)/selftest/four_state/lane_chain.sv
+	@! { $(call four_state_run,$(CHECKS_BUILD)/selftest/four_state,four_state_array_tb, \
+	    $(subst rtl/lane_chain.sv,$(CHECKS_BUILD)/selftest/four_state/lane_chain.sv,$(FOUR_STATE_RTL))); } > /dev/null
+	@grep -E '^FAIL' $(CHECKS_BUILD)/selftest/four_state/sim.log
+	@$(call expect_refusal,tests/cases/four_state_report_unreset,$(CHECKS_BUILD)/selftest/four_state/sim.log)
+	@echo "four_state: the check refused the report register without its reset"

@@ -1,0 +1,111 @@
+proc check_setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+proc corner_file {pattern corner} {
+    string map [list CORNER $corner _SS_ _[string toupper $corner]_] $pattern
+}
+
+# instances of the hardened block, in lane order
+proc block_instances {} {
+    set block [check_setting CHECK_BLOCK]
+    if {$block eq ""} {
+        return {}
+    }
+    set found {}
+    foreach cell [get_cells *] {
+        if {[get_property $cell ref_name] eq $block} {
+            lappend found [get_full_name $cell]
+        }
+    }
+    lsort -dictionary $found
+}
+
+# The top and every block instance with their own parasitics, or the blocks as their
+# Liberty views when CHECK_BLOCK_VIEW is set.
+proc read_design {corners} {
+    define_corners {*}$corners
+    set view [check_setting CHECK_BLOCK_VIEW]
+    foreach corner $corners {
+        foreach library $::env(CHECK_LIBS) {
+            read_liberty -corner $corner [corner_file $library $corner]
+        }
+        if {$view ne ""} {
+            read_liberty -corner $corner [corner_file $view $corner]
+        }
+    }
+    if {$view ne ""} {
+        read_verilog $::env(CHECK_TOP_NETLIST)
+    } else {
+        foreach netlist [concat [check_setting CHECK_BLOCK_NETLIST] $::env(CHECK_TOP_NETLIST)] {
+            read_verilog $netlist
+        }
+    }
+    link_design $::env(CHECK_TOP)
+
+    set instances [block_instances]
+    foreach corner $corners {
+        set top_spef [check_setting CHECK_TOP_SPEF]
+        if {$top_spef ne ""} {
+            read_spef -corner $corner [corner_file $top_spef $corner]
+        }
+        if {$view ne ""} {
+            continue
+        }
+        foreach instance $instances {
+            read_spef -corner $corner -path $instance [corner_file $::env(CHECK_BLOCK_SPEF) $corner]
+        }
+    }
+    puts "design: $::env(CHECK_TOP) with [llength $instances] block instances, corners $corners"
+}
+
+# The clocks are propagated, and port budgets count from the mean arrival, as after the tree.
+# Where the constraints bound a path by the mean latency, they take it from the first corner.
+proc read_mode {sdc corners} {
+    set ::clock_tree_built 1
+    set ::flow_setup_corner [lindex $corners 0]
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}
+
+# Worst setup and hold slack at a pin, over both data edges. The timer refuses a tile pin
+# that is left open at the top (the north outputs of the last tile), which counts as untimed.
+proc pin_slacks {pin corner} {
+    if {[catch { with_output_to_variable text { report_slack -scene $corner -digits 3 $pin } }]} {
+        return {- -}
+    }
+    set setup {}
+    set hold {}
+    foreach {- early late} [regexp -all -inline {[rf] (---|-?[0-9.]+):(---|-?[0-9.]+)} $text] {
+        if {$early ne "---"} {
+            lappend hold $early
+        }
+        if {$late ne "---"} {
+            lappend setup $late
+        }
+    }
+    list [expr {[llength $setup] ? [tcl::mathfunc::min {*}$setup] : "-"}] \
+        [expr {[llength $hold] ? [tcl::mathfunc::min {*}$hold] : "-"}]
+}
+
+# slacks at every signal pin of every block instance, a line each
+proc write_pin_slacks {file corner} {
+    set out [open $file w]
+    set pins 0
+    foreach instance [block_instances] {
+        foreach pin [get_pins $instance/*] {
+            if {[get_full_name $pin] eq "$instance/clk"} {
+                continue
+            }
+            incr pins
+            lassign [pin_slacks $pin $corner] setup hold
+            puts $out [list [get_full_name $pin] setup $setup]
+            puts $out [list [get_full_name $pin] hold $hold]
+        }
+    }
+    close $out
+    return $pins
+}

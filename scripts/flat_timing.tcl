@@ -1,0 +1,57 @@
+source scripts/flat_design.tcl
+
+set results $::env(CHECK_RESULTS)
+
+# One mode and one corner a session, as the constraints expect. The slacks at the tile pins
+# are kept for the comparison with the tile's views.
+if {[check_setting CHECK_STAGE] ne "summary"} {
+    set mode $::env(CHECK_MODE)
+    set corner $::env(CHECK_CORNER)
+    read_design $corner
+    read_mode $::env(CHECK_SDC) $corner
+    file mkdir $results
+    set out [open $results/$mode.$corner.txt w]
+    foreach {side delay} {setup max hold min} {
+        puts $out [list $side [worst_slack -$delay] [total_negative_slack -$delay]]
+        report_checks -path_delay $delay -group_path_count 5 -digits 1 > $results/$mode.$corner.$side.rpt
+    }
+    close $out
+    set pins [write_pin_slacks $results/$mode.$corner.pins.txt $corner]
+    puts "$mode $corner: timed, slacks at $pins tile pins"
+    exit 0
+}
+
+set failing {}
+set worst [dict create setup {} hold {}]
+puts [format "%-6s %-6s %10s %12s %10s %12s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+foreach mode $::env(CHECK_MODES) {
+    foreach corner $::env(CHECK_CORNERS) {
+        if {![file exists $results/$mode.$corner.txt]} {
+            puts "FAIL flat_timing: the $mode mode was not timed at $corner"
+            exit 1
+        }
+        set stream [open $results/$mode.$corner.txt]
+        set figures {}
+        while {[gets $stream line] >= 0} {
+            lassign $line side wns tns
+            dict set figures $side [list $wns $tns]
+            if {$wns < 0} {
+                lappend failing [format "%s %s %s WNS %.1f ps TNS %.1f ps" $mode $corner $side $wns $tns]
+            }
+            if {[dict get $worst $side] eq "" || $wns < [lindex [dict get $worst $side] 0]} {
+                dict set worst $side [list $wns "$mode $corner"]
+            }
+        }
+        close $stream
+        puts [format "%-6s %-6s %10.1f %12.1f %10.1f %12.1f" $mode $corner {*}[dict get $figures setup] \
+            {*}[dict get $figures hold]]
+    }
+}
+
+set summary [format "worst setup %.1f ps (%s), worst hold %.1f ps (%s), limit 0" \
+    {*}[dict get $worst setup] {*}[dict get $worst hold]]
+if {[llength $failing]} {
+    puts "FAIL flat_timing: $summary; [join $failing {; }]"
+    exit 1
+}
+puts "PASS flat_timing: $summary"
