@@ -8,5 +8,6 @@ worst at the corner named, in ps. Area is the cell area or count without taps an
 run         level      stage       setup WNS  setup TNS  hold WNS    overflow  DRC   area
 ==========  =========  ==========  =========  =========  ==========  ========  ====  ============================================
 lane 001    dfe_lane   placement   +21.2      0          +0.9 (SS)   n/a       n/a   3,622 um2, 23,675 cells, 49.9% of the core
+lane 002    dfe_lane   routed      +35.1      0          +7.8 (FF)   0         0     3,740 um2, 25,638 cells, 52.1% of the core
 array 001   dfe_array  placement   +82.2      0          +36.9 (SS)  n/a       n/a   7,317 logic cells and 8,147 port buffers
 ==========  =========  ==========  =========  =========  ==========  ========  ====  ============================================

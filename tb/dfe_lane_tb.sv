@@ -4,6 +4,7 @@ module dfe_lane_tb;
   timeprecision 1ps;
 
   import dfe_pkg::*;
+  import lane_slicing_pkg::*;
 
   localparam int LATENCY = 6;
   localparam int LATENCY_LIMIT = 12;
@@ -324,35 +325,6 @@ module dfe_lane_tb;
     endcase
   endfunction
 
-  // slicing rule of the interface
-  function automatic int reference_of(int acc);
-    return acc >>> 8;
-  endfunction
-
-  function automatic int threshold_of(int table_values [ENTRIES], int p, int k);
-    return (reference_of(table_values[4*p + k]) + reference_of(table_values[4*p + k + 1])) >>> 1;
-  endfunction
-
-  typedef int thresholds_t [12];
-
-  function automatic thresholds_t thresholds_of(int table_values [ENTRIES]);
-    thresholds_t values;
-    for (int p = 0; p < 4; p++)
-      for (int k = 0; k < 3; k++)
-        values[3*p + k] = threshold_of(table_values, p, k);
-    return values;
-  endfunction
-
-  function automatic int slice_of(thresholds_t values, int p, int x);
-    if (x >= values[3*p + 2])
-      return 3;
-    if (x >= values[3*p + 1])
-      return 2;
-    if (x >= values[3*p])
-      return 1;
-    return 0;
-  endfunction
-
   function automatic bit [31:0] register_value(bit [7:0] addr);
     bit [31:0] value;
     value = '0;
@@ -670,14 +642,6 @@ module dfe_lane_tb;
     return data;
   endfunction
 
-  function automatic int clamp8(int value);
-    if (value > 127)
-      return 127;
-    if (value < -128)
-      return -128;
-    return value;
-  endfunction
-
   function automatic int channel_sample(int level, int previous);
     real amplitude;
     real noise;
@@ -867,20 +831,11 @@ module dfe_lane_tb;
       lane_write(ADDR_ACC + 8'(j), 32'(values[j]) & 32'hFFFF);
   endtask
 
-  // Each sample sits on, just below or just above a threshold of the previous
-  // level that the lane will decide, so every threshold is tried at its edge.
   task automatic threshold_block(bit valid);
     bit [DATA_BITS-1:0] data;
-    thresholds_t values;
     int p;
-    values = thresholds_of(block_table[cycle % DEPTH]);
     p = builder_state;
-    for (int i = 0; i < SAMPLES; i++) begin
-      int x;
-      x = clamp8(values[3*p + $urandom_range(0, 2)] + $urandom_range(0, 2) - 1);
-      data[8*i +: 8] = 8'(x);
-      p = slice_of(values, p, x);
-    end
+    data = block_builder::threshold_data(thresholds_of(block_table[cycle % DEPTH]), p);
     ffe_valid = valid;
     ffe_data = data;
     next_sent_known = 1'b0;
@@ -889,11 +844,8 @@ module dfe_lane_tb;
   endtask
 
   task automatic constant_block(int x, bit valid);
-    bit [DATA_BITS-1:0] data;
-    for (int i = 0; i < SAMPLES; i++)
-      data[8*i +: 8] = 8'(x);
     ffe_valid = valid;
-    ffe_data = data;
+    ffe_data = {SAMPLES{8'(x)}};
     next_sent_known = 1'b0;
   endtask
 
