@@ -304,10 +304,10 @@ ci:
 	test $$failed -eq 0
 
 ci-lane-function:
-	signoff run signoff/dfe_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_BUILD)/dfe_lane.function
+	signoff run signoff/dfe_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/dfe_lane.function
 
 ci-array-function:
-	signoff run signoff/dfe_array.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_BUILD)/dfe_array.function
+	signoff run signoff/dfe_array.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/dfe_array.function
 
 ci-lane-early: lane-place
 	signoff run signoff/dfe_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_BUILD)/3_place.def --out $(CI_BUILD)/dfe_lane.early

@@ -53,7 +53,10 @@
       "+test=sequencer",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=resets"
+      "+test=resets",
+      "+test=lane_tables",
+      "+test=lane_fields",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

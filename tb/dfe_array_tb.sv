@@ -41,6 +41,7 @@ module dfe_array_tb;
   localparam int TRAFFIC_CHANNEL = 0;
   localparam int TRAFFIC_RANDOM = 1;
   localparam int TRAFFIC_CONSTANT = 2;
+  localparam int TRAFFIC_STEERED = 3;
 
   // ports
 
@@ -127,6 +128,9 @@ module dfe_array_tb;
       "reset_core":     return 3419;
       "reset_reg":      return 311;
       "resets":         return 1501;
+      "lane_tables":    return 2087;
+      "lane_fields":    return 953;
+      "saturation":     return 3271;
       default:          return 777;
     endcase
   endfunction
@@ -208,6 +212,8 @@ module dfe_array_tb;
   int post_cursor [LANES];
   int noise [LANES];
   logic [1:0] channel_last [LANES];
+  logic steer_valid [LANES];
+  logic [399:0] steer_data [LANES];
 
   // blocks of the last DEPTH cycles
   logic sent_valid [LANES][DEPTH];
@@ -248,6 +254,8 @@ module dfe_array_tb;
       post_cursor[k] = int'(main_cursor[k] * (0.08 + 0.015 * k));
       noise[k] = 16 * (3 + k % 5);
       channel_last[k] = 2'd0;
+      steer_valid[k] = 1'b0;
+      steer_data[k] = '0;
       last_level[k] = 2'd0;
       for (int slot = 0; slot < DEPTH; slot++) begin
         sent_valid[k][slot] = 1'b0;
@@ -435,8 +443,13 @@ module dfe_array_tb;
     slot = int'(cycle % DEPTH);
     for (int k = 0; k < LANES; k++) begin
       valid = valid_percent[k] >= 100 || (valid_percent[k] > 0 && $urandom_range(99) < valid_percent[k]);
+      if (traffic[k] == TRAFFIC_STEERED)
+        valid = steer_valid[k];
+      steer_valid[k] = 1'b0;
       symbols = '0;
-      if (traffic[k] == TRAFFIC_CONSTANT) begin
+      if (traffic[k] == TRAFFIC_STEERED && valid) begin
+        block = steer_data[k];
+      end else if (traffic[k] == TRAFFIC_CONSTANT) begin
         for (int i = 0; i < SAMPLES; i++)
           block[8 * i +: 8] = 8'(constant_sample[k]);
       end else if (traffic[k] == TRAFFIC_CHANNEL && valid) begin
@@ -551,6 +564,8 @@ module dfe_array_tb;
     reg_wdata = $urandom;
   endtask
 
+  // the fields stay put until reg_ack, as the interface requires, so a port that reloads its
+  // hold registers while a transfer is in flight cannot be told apart from a correct one here
   task automatic raise_request(input logic write, input logic [15:0] address, input logic [31:0] data);
     reg_req = 1'b1;
     reg_write = write;
@@ -1644,6 +1659,485 @@ module dfe_array_tb;
   endtask
 
 
+  // every entry of every lane, with the static check on all lanes
+  task automatic run_lane_tables();
+    set_traffic_all(TRAFFIC_RANDOM, 80);
+    restart_static_check('1);
+    for (int j = 0; j < 16; j++)
+      for (int k = 0; k < LANES; k++)
+        write_table(k, j, 16'($urandom));
+    for (int k = 0; k < LANES; k++)
+      for (int j = 0; j < 16; j++)
+        host_expect(lane_reg(k, ACC + 8'(j)), {16'd0, table_acc[k][j]});
+    wait_cycles(60);
+  endtask
+
+  // an acquisition long enough to carry the sequencers' counts past bit 12
+  localparam int LONG_ACQUISITION = 4200;
+
+  task automatic run_lane_fields();
+    logic [31:0] limits [LANES];
+    logic [31:0] controls [LANES];
+    logic [31:0] data;
+    longint start;
+
+    // every sequencer in acquire, so the tables adapt and the static check stays off
+    host_write(SEQ_CFG, seq_cfg(LONG_ACQUISITION, 2, 1));
+    for (int k = 0; k < LANES; k++)
+      host_write(SEQ_CTRL + 16'(k), 32'(SEQ_ACQUIRE));
+    start = cycle;
+
+    // error counters of every lane
+    for (int k = 0; k < LANES; k++)
+      host_write(lane_reg(k, ERR_LIMIT), 32'(k));
+    set_traffic_all(TRAFFIC_RANDOM, 100);
+    wait_cycles(3 * FRAME);
+
+    // the last reports reach the top within three frames of the last valid block
+    quiet_all();
+    wait_cycles(3 * FRAME);
+    for (int k = 0; k < LANES; k++) begin
+      host_read(ERR_COUNT + 16'(k), data);
+      if (data == 0)
+        fail($sformatf("ERR_COUNT[%0d] counted no margin events with a limit of %0d", k, k));
+    end
+    for (int k = 0; k < LANES; k++)
+      host_write(ERR_COUNT + 16'(k), $urandom);
+    for (int k = 0; k < LANES; k++)
+      host_expect(ERR_COUNT + 16'(k), 32'd0);
+
+    // counting again after the clear
+    set_traffic_all(TRAFFIC_RANDOM, 100);
+    wait_cycles(2 * FRAME);
+    quiet_all();
+    wait_cycles(3 * FRAME);
+    for (int k = 0; k < LANES; k++) begin
+      host_read(ERR_COUNT + 16'(k), data);
+      if (data == 0)
+        fail($sformatf("ERR_COUNT[%0d] counted nothing after its clear", k));
+    end
+
+    // track after the long acquisition
+    while (cycle - start < LONG_ACQUISITION + 8)
+      @(core_tick);
+    for (int k = 0; k < LANES; k++)
+      host_expect(SEQ_CTRL + 16'(k), 32'(SEQ_TRACK));
+    for (int k = 0; k < LANES; k++)
+      host_expect(lane_reg(k, ADAPT_CTRL), adapt_value(1'b1, 2));
+    for (int k = 0; k < LANES; k++)
+      host_write(SEQ_CTRL + 16'(k), 32'(SEQ_OFF));
+
+    // random fields, adaptation off
+    set_traffic_all(TRAFFIC_RANDOM, 100);
+    for (int k = 0; k < LANES; k++) begin
+      limits[k] = $urandom;
+      controls[k] = $urandom & 32'hFFFF_FFFE;
+      host_write(lane_reg(k, ERR_LIMIT), limits[k]);
+      host_write(lane_reg(k, ADAPT_CTRL), controls[k]);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      host_expect(lane_reg(k, ERR_LIMIT), limits[k] & 32'hFF);
+      host_expect(lane_reg(k, ADAPT_CTRL), controls[k] & 32'h71);
+    end
+
+    // inverted fields
+    for (int k = 0; k < LANES; k++) begin
+      host_write(lane_reg(k, ERR_LIMIT), ~limits[k]);
+      host_write(lane_reg(k, ADAPT_CTRL), ~controls[k]);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      host_expect(lane_reg(k, ERR_LIMIT), ~limits[k] & 32'hFF);
+      host_expect(lane_reg(k, ADAPT_CTRL), ~controls[k] & 32'h71);
+    end
+    for (int k = 0; k < LANES; k++)
+      host_write(lane_reg(k, ADAPT_CTRL), 32'd0);
+    wait_cycles(40);
+  endtask
+
+  // steered blocks
+
+  localparam int STEER_STEP = 7;
+  localparam int STEER_LIMIT = 2000;
+  localparam int SLICE_LAG = 9;
+  localparam int CHECK_LAG = 15;
+  localparam int STEER_RING = 8;
+
+  // a valid block every third cycle at most, so that the table read by its error slicers
+  // already holds every earlier update and the plan can compute the signs exactly. the
+  // thresholds that slice it still lag two blocks behind, and the plan uses those.
+  localparam int STEER_PERIOD = 3;
+
+  logic [15:0] steer_acc [LANES][16];
+  logic [15:0] steer_slice [LANES][16];
+  logic [1:0] steer_level [LANES];
+  bit steer_saturated [LANES][16];
+  int steer_balance [LANES][16];
+  int steer_sums [STEER_RING][LANES][16];
+  longint steer_cycle [STEER_RING];
+  int steer_planned;
+  int steer_sliced;
+  int steer_checked;
+
+  function automatic int ref_of(logic [15:0] acc);
+    return int'(signed'(acc[15:8]));
+  endfunction
+
+  function automatic logic [15:0] adapt(logic [15:0] acc, int sum, output int overflow);
+    int wide;
+    wide = int'(signed'(acc)) + sum * (1 << STEER_STEP);
+    overflow = 0;
+    if (wide > 32767) begin
+      overflow = 1;
+      return 16'h7FFF;
+    end
+    if (wide < -32768) begin
+      overflow = -1;
+      return 16'h8000;
+    end
+    return 16'(wide);
+  endfunction
+
+  // samples sliced to a level in the row r0 to r3 of the previous level
+  function automatic void level_range(int r0, int r1, int r2, int r3, int level, output int low, output int high);
+    int t0;
+    int t1;
+    int t2;
+    t0 = (r0 + r1) >>> 1;
+    t1 = (r1 + r2) >>> 1;
+    t2 = (r2 + r3) >>> 1;
+    case (level)
+      3: begin low = t2; high = 127; end
+      2: begin low = t1; high = t2 - 1; end
+      1: begin low = t0; high = (t1 < t2 ? t1 : t2) - 1; end
+      default: begin low = -128; high = (t0 < t1 ? (t0 < t2 ? t0 : t2) : (t1 < t2 ? t1 : t2)) - 1; end
+    endcase
+    if (low < -128)
+      low = -128;
+    if (high > 127)
+      high = 127;
+  endfunction
+
+  function automatic int slice_level(int sample, int r0, int r1, int r2, int r3);
+    int low;
+    int high;
+    for (int level = 3; level > 0; level--) begin
+      level_range(r0, r1, r2, r3, level, low, high);
+      if (sample >= low && sample <= high)
+        return level;
+    end
+    return 0;
+  endfunction
+
+  // narrow a level's range to the samples whose error has the given sign
+  function automatic void signed_range(int reference, int sign, inout int low, inout int high);
+    if (sign > 0 && low < reference)
+      low = reference;
+    if (sign < 0 && high > reference - 1)
+      high = reference - 1;
+  endfunction
+
+  function automatic bit can_push(int r0, int r1, int r2, int r3, int level, int sign);
+    int low;
+    int high;
+    int row [4];
+    row = '{r0, r1, r2, r3};
+    level_range(r0, r1, r2, r3, level, low, high);
+    signed_range(row[level], sign, low, high);
+    return low <= high;
+  endfunction
+
+  // one lane's block: every error-sliced symbol hits an entry, and the symbols are chosen so
+  // that the next entry of the row moves towards the rail while the others keep their place
+  task automatic plan_steered(int lane, int direction, int row);
+    int slice_ref [4][4];
+    int error_ref [4][4];
+    int low [4][4];
+    int high [4][4];
+    int distance [4];
+    int sums [16];
+    int column;
+    int target;
+    int accumulator;
+    int sign;
+    int count;
+    int capacity;
+    int need;
+    int extra;
+    int previous;
+    int level;
+    int sample;
+    int best;
+    int score;
+    int choices;
+    int pick_level;
+    int pick_sign;
+    int pick_low;
+    int pick_high;
+    int range_low;
+    int range_high;
+    int entry;
+    int overflow;
+    int trial;
+    int hypothetical [4];
+    bit now_ok;
+    bit steady_ok;
+    logic [399:0] block;
+
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < 4; c++) begin
+        slice_ref[p][c] = ref_of(steer_slice[lane][4 * p + c]);
+        error_ref[p][c] = ref_of(steer_acc[lane][4 * p + c]);
+      end
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < 4; c++)
+        level_range(slice_ref[p][0], slice_ref[p][1], slice_ref[p][2], slice_ref[p][3], c, low[p][c], high[p][c]);
+
+    // the column nearest the rail first, so that no column has to pass its neighbour
+    column = -1;
+    for (int i = 3; i >= 0; i--)
+      if (!steer_saturated[lane][4 * row + (direction > 0 ? 3 - i : i)])
+        column = direction > 0 ? 3 - i : i;
+    target = 4 * row + column;
+
+    for (int p = 0; p < 4; p++)
+      distance[p] = 99;
+    distance[row] = 0;
+    repeat (3)
+      for (int p = 0; p < 4; p++)
+        for (int c = 0; c < 4; c++)
+          if (low[p][c] <= high[p][c] && distance[c] + 1 < distance[p])
+            distance[p] = distance[c] + 1;
+
+    // hits on the target in this block
+    accumulator = int'(signed'(steer_acc[lane][target]));
+    capacity = column == row ? ERR_SLICERS : ERR_SLICERS / (1 + distance[column]);
+    need = direction > 0 ? (32767 - accumulator) / (1 << STEER_STEP) + 1
+                         : (accumulator + 32768) / (1 << STEER_STEP) + 1;
+    range_low = low[row][column];
+    range_high = high[row][column];
+    signed_range(error_ref[row][column], direction, range_low, range_high);
+    now_ok = range_low <= range_high;
+    steady_ok = can_push(error_ref[row][0], error_ref[row][1], error_ref[row][2], error_ref[row][3], column, direction);
+    sign = direction;
+    count = 0;
+    if (now_ok && need <= capacity) begin
+      count = need;
+    end else if (now_ok) begin
+      // stop two hits short of the point where the entry could no longer be pushed
+      count = 1;
+      for (int n = (capacity < need - 1 ? capacity : need - 1); n > 1 && count == 1; n--) begin
+        trial = accumulator + direction * (n + 2) * (1 << STEER_STEP);
+        if (trial > 32767)
+          trial = 32767;
+        if (trial < -32768)
+          trial = -32768;
+        for (int c = 0; c < 4; c++)
+          hypothetical[c] = error_ref[row][c];
+        hypothetical[column] = ref_of(16'(trial));
+        if (can_push(hypothetical[0], hypothetical[1], hypothetical[2], hypothetical[3], column, direction))
+          count = n;
+      end
+    end else if (!steady_ok) begin
+      sign = -direction;
+      range_low = low[row][column];
+      range_high = high[row][column];
+      signed_range(error_ref[row][column], sign, range_low, range_high);
+      count = range_low <= range_high ? 1 : 0;
+    end
+
+    for (int j = 0; j < 16; j++)
+      sums[j] = 0;
+    extra = 0;
+    previous = int'(steer_level[lane]);
+    for (int i = 0; i < SAMPLES; i++) begin
+      if (i >= ERR_FIRST && i < ERR_FIRST + ERR_SLICERS) begin
+        best = -100000;
+        choices = 0;
+        for (int c = 0; c < 4; c++)
+          for (int s = -1; s <= 1; s += 2) begin
+            range_low = low[previous][c];
+            range_high = high[previous][c];
+            signed_range(error_ref[previous][c], s, range_low, range_high);
+            if (range_low <= range_high) begin
+              entry = 4 * previous + c;
+              if (entry == target && count > 0)
+                score = s == sign ? 100 : -100;
+              else if (entry == target)
+                score = (extra + s) * (extra + s) < extra * extra ? 1 : -1;
+              else if (steer_saturated[lane][entry])
+                score = s == direction ? 0 : -3;
+              else
+                score = (steer_balance[lane][entry] + s) * (steer_balance[lane][entry] + s)
+                        < steer_balance[lane][entry] * steer_balance[lane][entry] ? 1 : -1;
+              if (count > 0)
+                score -= 10 * distance[c];
+              if (score > best)
+                choices = 0;
+              if (score >= best) begin
+                best = score;
+                choices++;
+                if ($urandom_range(choices - 1) == 0) begin
+                  pick_level = c;
+                  pick_sign = s;
+                  pick_low = range_low;
+                  pick_high = range_high;
+                end
+              end
+            end
+          end
+        level = pick_level;
+        sample = pick_low + int'($urandom_range(pick_high - pick_low));
+        entry = 4 * previous + level;
+        sums[entry] += pick_sign;
+        if (entry == target && count > 0 && pick_sign == sign)
+          count--;
+        else if (entry == target)
+          extra += pick_sign;
+        else if (steer_balance[lane][entry] + pick_sign >= -2 && steer_balance[lane][entry] + pick_sign <= 2)
+          steer_balance[lane][entry] += pick_sign;
+      end else if (i >= ERR_FIRST - 4 && i < ERR_FIRST) begin
+        best = 100000;
+        choices = 0;
+        for (int c = 0; c < 4; c++)
+          if (low[previous][c] <= high[previous][c] && distance[c] <= best) begin
+            if (distance[c] < best)
+              choices = 0;
+            best = distance[c];
+            choices++;
+            if ($urandom_range(choices - 1) == 0)
+              pick_level = c;
+          end
+        level = pick_level;
+        sample = low[previous][level] + int'($urandom_range(high[previous][level] - low[previous][level]));
+      end else begin
+        sample = int'($urandom_range(255)) - 128;
+        level = slice_level(sample, slice_ref[previous][0], slice_ref[previous][1], slice_ref[previous][2],
+                            slice_ref[previous][3]);
+      end
+      block[8 * i +: 8] = 8'(sample);
+      previous = level;
+    end
+
+    steer_level[lane] = 2'(previous);
+    steer_data[lane] = block;
+    steer_valid[lane] = 1'b1;
+    for (int j = 0; j < 16; j++) begin
+      steer_sums[steer_planned % STEER_RING][lane][j] = sums[j];
+      steer_acc[lane][j] = adapt(steer_acc[lane][j], sums[j], overflow);
+      if (overflow == direction)
+        steer_saturated[lane][j] = 1'b1;
+    end
+  endtask
+
+  // updates reach the slicers SLICE_LAG cycles and the east port CHECK_LAG cycles after their block
+  task automatic apply_steered(longint next);
+    int overflow;
+    while (steer_sliced < steer_planned && steer_cycle[steer_sliced % STEER_RING] <= next - SLICE_LAG) begin
+      for (int k = 0; k < LANES; k++)
+        for (int j = 0; j < 16; j++)
+          steer_slice[k][j] = adapt(steer_slice[k][j], steer_sums[steer_sliced % STEER_RING][k][j], overflow);
+      steer_sliced++;
+    end
+    while (steer_checked < steer_planned && steer_cycle[steer_checked % STEER_RING] <= next - CHECK_LAG) begin
+      for (int k = 0; k < LANES; k++)
+        for (int j = 0; j < 16; j++) begin
+          table_acc[k][j] = adapt(table_acc[k][j], steer_sums[steer_checked % STEER_RING][k][j], overflow);
+          table_ref[k][j] = signed'(table_acc[k][j][15:8]);
+        end
+      steer_checked++;
+    end
+  endtask
+
+  // rows in an order that keeps every level reachable from a row still in play
+  task automatic steer_to_rail(int direction, output int blocks);
+    int rows [4];
+    int row_index [LANES];
+    bit busy;
+    bit row_done;
+    rows = direction > 0 ? '{2, 1, 0, 3} : '{1, 2, 0, 3};
+    for (int k = 0; k < LANES; k++) begin
+      row_index[k] = 0;
+      steer_level[k] = last_level[k];
+      for (int j = 0; j < 16; j++) begin
+        steer_acc[k][j] = table_acc[k][j];
+        steer_slice[k][j] = table_acc[k][j];
+        steer_saturated[k][j] = 1'b0;
+        steer_balance[k][j] = 0;
+      end
+    end
+    steer_planned = 0;
+    steer_sliced = 0;
+    steer_checked = 0;
+    blocks = 0;
+
+    forever begin
+      @(core_tick);
+      apply_steered(cycle + 1);
+      if ((cycle + 1) % STEER_PERIOD == 0) begin
+        busy = 1'b0;
+        for (int k = 0; k < LANES; k++) begin
+          for (int j = 0; j < 16; j++)
+            steer_sums[steer_planned % STEER_RING][k][j] = 0;
+          row_done = 1'b1;
+          while (row_index[k] < 4 && row_done) begin
+            for (int c = 0; c < 4; c++)
+              row_done &= steer_saturated[k][4 * rows[row_index[k]] + c];
+            if (row_done)
+              row_index[k]++;
+          end
+          if (row_index[k] < 4) begin
+            plan_steered(k, direction, rows[row_index[k]]);
+            busy = 1'b1;
+          end
+        end
+        if (!busy)
+          break;
+        steer_cycle[steer_planned % STEER_RING] = cycle + 1;
+        steer_planned++;
+        blocks++;
+        if (blocks > STEER_LIMIT)
+          for (int k = 0; k < LANES; k++)
+            if (row_index[k] < 4)
+              fail($sformatf("lane %0d: row %0d of the table did not reach the %s rail in %0d blocks", k,
+                             rows[row_index[k]], direction > 0 ? "upper" : "lower", STEER_LIMIT));
+      end
+    end
+
+    repeat (CHECK_LAG) begin
+      @(core_tick);
+      apply_steered(cycle + 1);
+    end
+  endtask
+
+  task automatic run_saturation();
+    int up_blocks;
+    int down_blocks;
+    set_traffic_all(TRAFFIC_STEERED, 0);
+    restart_static_check('1);
+
+    // both rails from the reset table, at the largest step
+    for (int k = 0; k < LANES; k++)
+      host_write(lane_reg(k, ADAPT_CTRL), adapt_value(1'b1, 7));
+    for (int k = 0; k < LANES; k++)
+      host_expect(lane_reg(k, ADAPT_CTRL), adapt_value(1'b1, 7));
+    steer_to_rail(1, up_blocks);
+    for (int k = 0; k < LANES; k++)
+      host_expect(lane_reg(k, ACC + 8'(k)), {16'd0, table_acc[k][k]});
+
+    core_reset(CORE_RESET_MIN);
+    wait_cycles(LANES + 12);
+    restart_static_check('1);
+    for (int k = 0; k < LANES; k++)
+      host_write(lane_reg(k, ADAPT_CTRL), adapt_value(1'b1, 7));
+    steer_to_rail(-1, down_blocks);
+    for (int k = 0; k < LANES; k++)
+      host_write(lane_reg(k, ADAPT_CTRL), 32'd0);
+    for (int k = 0; k < LANES; k++)
+      host_expect(lane_reg(k, ACC + 8'(15 - k)), {16'd0, table_acc[k][15 - k]});
+    $display("saturation: every entry of every lane saturated at 32767 in %0d blocks and at -32768 in %0d",
+             up_blocks, down_blocks);
+  endtask
+
   // sequence and watchdog
 
   initial begin : main_sequence
@@ -1659,6 +2153,9 @@ module dfe_array_tb;
       "reset_core": run_reset_core();
       "reset_reg": run_reset_reg();
       "resets": run_resets();
+      "lane_tables": run_lane_tables();
+      "lane_fields": run_lane_fields();
+      "saturation": run_saturation();
       default: fail({"unknown test ", test_name});
     endcase
     wait_cycles(20);
@@ -1670,8 +2167,11 @@ module dfe_array_tb;
   end
 
   initial begin : watchdog
+    string name;
     real limit_us;
-    limit_us = 30.0;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    limit_us = name == "lane_tables" ? 60.0 : 30.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: the run %s did not finish within %0.1f us", test_name, limit_us));

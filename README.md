@@ -51,7 +51,7 @@ wanted; every result is rebuilt from committed files.
 |---|---|
 | `make lane-all` | the tile from RTL to GDS, views, equivalence and checks |
 | `make array-place` | the top through placement |
-| `make ci` | the CI steps: bench and mutants of both levels, the tile's flow through placement with its checks, equivalence, early sign-off of both levels |
+| `make ci` | the CI steps: bench, coverage and mutants of both levels, the tile's flow through placement with its checks, equivalence, early sign-off of both levels |
 | `signoff run signoff/dfe_lane.toml` | the tile's whole sign-off run (over an hour) |
 
 The test command is `bash .ci/run`, which installs what it needs and runs `make ci`.
