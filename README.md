@@ -14,9 +14,9 @@ and error counters.
 The routed lane tile (lane run 002): input registers and slicers on the west, the selection
 tree in the middle, decisions on the east, chain pins on the south and north edges.
 
-**Status: not signed off.** The tile is routed to GDS and meets timing; the top is placed and
-is being taken to GDS. Every open item stands in [signoff/pending](signoff/pending) with its
-figure.
+**Status: not signed off.** The tile passes its whole sign-off run (SIGNOFF PASS, lane run
+003). The top is routed to GDS and its sign-off is open. Every open item stands in
+[signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
 
@@ -28,17 +28,16 @@ figure.
 | latency | at most 12 cycles, fixed | 6 cycles for every block | sign-off bench check, 390f34b |
 | tile clock insertion | at most 250 ps late-derated, spread under 80 ps | 162.6 ps nominal at SS (171 ps derated), spread 16.4 ps | lane 002, 7b37671 |
 | tile port registers | within 25 ps of their mean | 3.9 ps at SS, 3.2 ps at FF | lane 002, 7b37671 |
-| block insertion and skew | at most 595 ps, skew within 100 ps | not measured yet | |
+| block insertion and skew | at most 595 ps, skew within 100 ps | 512.5 ps late-derated at SS, skew 63.3 ps (the project's clock insertion script on the routed array) | array 002, d37f478 |
 | tile size | about 24,000 cells, 2:1 outline at 52% | 25,638 cells routed, 61.884 x 123.66 um, 52.1% | lane 002, 7b37671 |
 | top's own logic | about 11,000 cells | 5,325 after synthesis | array 001, 36bf493 |
 | SLVT share | at most 32% of cells | 0% in the tile (all LVT) | lane 002, 7b37671 |
 | layers | tile M1 to M6; top M1 to M7, M8 and M9 for power | tile signals on M2 to M6 | lane 002, 7b37671 |
-| static IR drop | 3% per rail (1% tile, 2% top) | not measured yet | |
-| tile sign-off | SIGNOFF PASS | 20 checks pass; bench, gatesim, coverage, power, ir, goals, record and mutants fail (see below) | lane 002, 7b37671 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.40%; top not measured yet | lane 003, f19cd20 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, 100% line and branch coverage, mutants 30 of 30 and 18 of 20 | lane 003, f19cd20 |
 
-In the tile's whole sign-off run the bench, gate-level, coverage and power builds were killed for
-lack of memory, because the tile's testbench compiled to one very large C++ file. The layout
-checks (placement, routing, DRC, LVS, timing, clocks, electrical, equivalence) passed.
+The tile's sign-off figures are in [runs/lane_003_signoff.rst](runs/lane_003_signoff.rst) and
+[runs/signoff.csv](runs/signoff.csv).
 
 ## Building
 
