@@ -313,7 +313,7 @@ ci-lane-early: lane-place
 	signoff run signoff/dfe_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_BUILD)/3_place.def --out $(CI_BUILD)/dfe_lane.early
 
 ci-array-early: array-place
-	signoff run signoff/dfe_array.toml -j $(SIGNOFF_JOBS) --early $(ARRAY_BUILD)/3_place.def -D lane_views=$(LANE_BUILD)/abstract --out $(CI_BUILD)/dfe_array.early
+	signoff run signoff/dfe_array.toml -j $(SIGNOFF_JOBS) --early $(ARRAY_BUILD)/3_place.def --out $(CI_BUILD)/dfe_array.early
 
 -include $(wildcard flow/array/*.mk)
 

@@ -81,12 +81,16 @@ set_input_delay {*}$scan_head -min 0 [get_ports {scan_in[*]}]
 # asynchronous resets
 # Each reset pin reaches only the first stage of its synchronizer. The port keeps the budget
 # of its domain, and the path to the first stage is bounded to one period of that domain,
-# the outside delay included, with no hold check.
+# the outside delay included, with no hold check. Once the tree is built, the outside delay
+# counts from the mean latency, which the bound leaves out, so the bound grows by that mean
+# (at the flow's setup corner where several are loaded).
+set latency_corner [expr {[info exists ::flow_setup_corner] ? $::flow_setup_corner : ""}]
 set core_reset [get_ports core_rst_n]
 set core_reset_stage [get_pins u_core_reset_sync.first_stage*/D]
 set_input_delay {*}$core_outside -max 375 $core_reset
 set_input_delay {*}$core_outside -min 0 $core_reset
-set_max_delay 941 -ignore_clock_latency -from $core_reset -to $core_reset_stage
+set_max_delay [expr {941 + [mean_clock_arrival clk $latency_corner]}] -ignore_clock_latency \
+    -from $core_reset -to $core_reset_stage
 set_false_path -hold -from $core_reset -to $core_reset_stage
 
 # reg_rst_n into its synchronizer, within one reg_clk period
@@ -94,7 +98,8 @@ set register_reset [get_ports reg_rst_n]
 set register_reset_stage [get_pins u_reg_reset_sync.first_stage*/D]
 set_input_delay {*}$register_outside -max 1800 $register_reset
 set_input_delay {*}$register_outside -min 0 $register_reset
-set_max_delay 4000 -ignore_clock_latency -from $register_reset -to $register_reset_stage
+set_max_delay [expr {4000 + [mean_clock_arrival reg_clk $latency_corner]}] -ignore_clock_latency \
+    -from $register_reset -to $register_reset_stage
 set_false_path -hold -from $register_reset -to $register_reset_stage
 
 # crossings from reg_clk to clk

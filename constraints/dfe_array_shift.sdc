@@ -43,3 +43,16 @@ set_input_delay {*}$core_outside -max 4000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 4000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# crossings from reg_clk to clk
+# In shift the two clocks come from one tester pin, but their trees differ by some 200 ps,
+# so the request crossing would miss hold by that much. In mission mode these paths are
+# crossings with no hold check (the request flag into its synchronizer, and the hold
+# registers into the core side's copy, which is taken only after the synchronized flag),
+# and they are kept so here.
+set request_flag [get_cells u_register_port.xreq*]
+set request_stage [get_pins u_crossing.u_xreq_sync.first_stage*/D]
+set_false_path -hold -from $request_flag -to $request_stage
+set hold_registers [get_cells {u_register_port.hold_write* u_register_port.hold_addr* u_register_port.hold_wdata*}]
+set request_copy [get_pins {u_crossing.host_write*/D u_crossing.host_addr*/D u_crossing.host_wdata*/D}]
+set_false_path -hold -from $hold_registers -to $request_copy

@@ -6,10 +6,11 @@ ARRAY_MODES = constraints/dfe_array_func.sdc constraints/dfe_array_shift.sdc
 ARRAY_SETTINGS = flow/array/settings.tcl flow/array/common.tcl flow/array/checks.tcl flow/check/stage.tcl
 ARRAY_LOGS = $(ARRAY_BUILD)/logs
 
-# The tile enters as a macro, by the views that its own flow writes. Point LANE_LEF and
-# LANE_LIB elsewhere to run the top against other views.
-LANE_LEF ?= $(LANE_BUILD)/abstract/dfe_lane.lef
-LANE_LIB ?= $(LANE_BUILD)/abstract/dfe_lane_ss.lib
+# The tile enters as a macro, by the hand-off views of its routed layout. Point LANE_LEF
+# and LANE_LIB elsewhere to run the top against other views.
+LANE_LEF ?= $(LANE_VIEWS)/dfe_lane.lef
+LANE_LIB ?= $(LANE_VIEWS)/dfe_lane_ss.lib
+LANE_READY = $(LANE_VIEWS)/passed
 ARRAY_CELL_LIBS = $(LANE_LIBS)
 ARRAY_DONT_USE = $(LANE_DONT_USE)
 
@@ -18,14 +19,14 @@ array_env = ARRAY_BUILD=$(ARRAY_BUILD) ARRAY_LIBS='$(ARRAY_CELL_LIBS)' ARRAY_DON
 
 .PHONY: array-synth array-floorplan array-place array-all array-check-selftest
 
-array-all: array-place array-check-selftest
+array-all: array-place array-check-selftest array-gds array-picture
 
 array-synth: $(ARRAY_BUILD)/1_synth.v
 array-floorplan: $(ARRAY_BUILD)/2_floorplan.odb
 array-place: $(ARRAY_BUILD)/3_place.odb $(ARRAY_BUILD)/modes.passed
 
 # synthesis, with the tile as a macro of its Liberty view
-$(ARRAY_BUILD)/1_synth.sha: $(LANE_LIB) FORCE
+$(ARRAY_BUILD)/1_synth.sha: $(LANE_READY) FORCE
 	$(call hash_inputs,$(ARRAY_RTL) $(ARRAY_SDC) $(SYNTH_SCRIPT) $(LANE_LIB),$(SYNTH_VERSION); \
 	    echo '$(ARRAY_CELL_LIBS) $(ARRAY_DONT_USE)')
 
@@ -40,7 +41,7 @@ $(ARRAY_BUILD)/1_synth.v: $(ARRAY_BUILD)/1_synth.sha
 	@echo "tiles $$(grep -c '^ *dfe_lane ' $@)"
 
 # floorplan, tiles, taps and scan flops
-$(ARRAY_BUILD)/2_1_floorplan.sha: $(ARRAY_BUILD)/1_synth.v $(LANE_LEF) FORCE
+$(ARRAY_BUILD)/2_1_floorplan.sha: $(ARRAY_BUILD)/1_synth.v $(LANE_READY) FORCE
 	$(call hash_inputs,$(ARRAY_BUILD)/1_synth.v $(LANE_LEF) $(ARRAY_SDC) $(ARRAY_SETTINGS) flow/array/floorplan.tcl \
 	    flow/scan/swap.tcl,$(PNR_VERSION); echo '$(ARRAY_CELL_LIBS) $(ARRAY_DONT_USE)')
 
@@ -99,3 +100,70 @@ $(ARRAY_BUILD)/modes.passed: $(ARRAY_BUILD)/modes.sha
 array-check-selftest: $(ARRAY_BUILD)/3_place.odb
 	$(array_env) $(call pnr_run,flow/array/selftest.tcl,$(ARRAY_LOGS)/selftest.log)
 	@grep -E '^selftest:' $(ARRAY_LOGS)/selftest.log
+
+# clock trees and repair at both corners
+ARRAY_LANE_LIBS = $(LANE_LIB) $(subst _ss.lib,_tt.lib,$(LANE_LIB)) $(subst _ss.lib,_ff.lib,$(LANE_LIB))
+ARRAY_LAYOUT = $(ARRAY_SETTINGS) flow/array/timing.tcl $(ARRAY_LANE_LIBS)
+
+.PHONY: array-cts
+array-cts: $(ARRAY_BUILD)/4_cts.odb
+
+$(ARRAY_BUILD)/4_cts.sha: $(ARRAY_BUILD)/3_place.odb FORCE
+	$(call hash_inputs,$< $(ARRAY_SDC) $(ARRAY_LAYOUT) flow/array/trunk.tcl flow/array/clock_tree.tcl,$(PNR_VERSION))
+
+$(ARRAY_BUILD)/4_cts.odb: $(ARRAY_BUILD)/4_cts.sha
+	$(array_env) $(call pnr_run,flow/array/clock_tree.tcl,$(ARRAY_LOGS)/4_cts.log)
+	$(call no_unmatched,$(ARRAY_LOGS)/4_cts.log,$(PNR_UNMATCHED))
+	@cat $(ARRAY_BUILD)/reports/4_cts_clock.txt $(ARRAY_BUILD)/reports/4_cts_slack.txt
+
+# global and detailed routing, fill
+.PHONY: array-route array-final array-gds array-picture
+array-route: $(ARRAY_BUILD)/5_route.odb
+array-final: $(ARRAY_BUILD)/6_final.odb
+array-gds: $(ARRAY_BUILD)/6_final.gds
+array-picture: doc/images/dfe_array.png
+
+$(ARRAY_BUILD)/5_route.sha: $(ARRAY_BUILD)/4_cts.odb FORCE
+	$(call hash_inputs,$< $(ARRAY_SDC) $(ARRAY_LAYOUT) flow/array/route.tcl,$(PNR_VERSION))
+
+$(ARRAY_BUILD)/5_route.odb: $(ARRAY_BUILD)/5_route.sha
+	$(array_env) $(call pnr_run,flow/array/route.tcl,$(ARRAY_LOGS)/5_route.log)
+	$(call no_unmatched,$(ARRAY_LOGS)/5_route.log,$(PNR_UNMATCHED))
+	@cat $(ARRAY_BUILD)/reports/5_global_repaired_slack.txt
+	@grep -E '^\[INFO DRT-0199\]' $(ARRAY_LOGS)/5_route.log | tail -1
+
+# final layout, netlist, parasitics and timing
+$(ARRAY_BUILD)/6_final.sha: $(ARRAY_BUILD)/5_route.odb FORCE
+	$(call hash_inputs,$< $(ARRAY_SDC) $(ARRAY_LAYOUT) flow/array/final.tcl,$(PNR_VERSION))
+
+$(ARRAY_BUILD)/6_final.odb: $(ARRAY_BUILD)/6_final.sha
+	$(array_env) $(call pnr_run,flow/array/final.tcl,$(ARRAY_LOGS)/6_final.log)
+	$(call no_unmatched,$(ARRAY_LOGS)/6_final.log,$(PNR_UNMATCHED))
+	@cat $(ARRAY_BUILD)/reports/6_final_clock.txt $(ARRAY_BUILD)/reports/6_final_slack.txt
+	@head -1 $(ARRAY_BUILD)/reports/6_final_cells.txt
+
+# GDS from the DEF, the kit's cell layouts and the tile's own GDS
+ARRAY_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(LANE_LEF)
+ARRAY_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+LANE_GDS ?= $(LANE_BUILD)/6_final.gds
+
+$(ARRAY_BUILD)/6_gds.sha: $(ARRAY_BUILD)/6_final.odb FORCE
+	$(call hash_inputs,$(ARRAY_BUILD)/6_final.def $(LANE_GDS) $(LANE_LEF) flow/array/gds.py,klayout -v; \
+	    echo '$(ARRAY_LEFS) $(ARRAY_CELL_GDS)')
+
+$(ARRAY_BUILD)/6_final.gds: $(ARRAY_BUILD)/6_gds.sha
+	klayout -zz -r flow/array/gds.py -rd design_def=$(ARRAY_BUILD)/6_final.def -rd lefs='$(ARRAY_LEFS)' \
+	    -rd cells='$(ARRAY_CELL_GDS)' -rd blocks=$(LANE_GDS) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd out=$@ > $(ARRAY_LOGS)/6_gds.log 2>&1 || { tail -3 $(ARRAY_LOGS)/6_gds.log; exit 1; }
+	@tail -1 $(ARRAY_LOGS)/6_gds.log
+
+# picture of the south end
+$(ARRAY_BUILD)/picture.sha: $(ARRAY_BUILD)/6_final.odb FORCE
+	$(call hash_inputs,$(ARRAY_BUILD)/6_final.def $(LANE_LEF) flow/array/picture.tcl,openroad -version)
+
+doc/images/dfe_array.png: $(ARRAY_BUILD)/picture.sha
+	@mkdir -p $(@D)
+	$(array_env) PICTURE_DEF=$(ARRAY_BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=360 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash flow/array/picture.tcl > $(ARRAY_LOGS)/picture.log 2>&1 \
+	    || { tail -3 $(ARRAY_LOGS)/picture.log; exit 1; }

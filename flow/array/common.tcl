@@ -27,3 +27,25 @@ proc flop_clock {inst} {
     if {[llength $clocks] != 1} { error "scan: [$inst getName] is clocked by [llength $clocks] clocks" }
     get_name [lindex $clocks 0]
 }
+
+# cell, trunk and tile libraries of one corner
+proc corner_libraries {corner} {
+    set kit [string map [list _SS_ _[string toupper $corner]_] [concat $::libraries [list $::trunk_library]]]
+    concat $kit [list [string map [list _ss.lib _$corner.lib] $::lane_lib]]
+}
+
+proc open_corners {stage corners} {
+    define_corners {*}$corners
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs { read_lef $lef }
+    read_lef $::lane_lef
+    foreach corner $corners {
+        foreach lib [corner_libraries $corner] { read_liberty -corner $corner $lib }
+    }
+    read_db $::out_dir/$stage.odb
+}
+
+proc save_stage {stage} {
+    write_db $::out_dir/$stage.odb
+    write_def $::out_dir/$stage.def
+}

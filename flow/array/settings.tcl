@@ -3,7 +3,7 @@ set platform $::env(PLATFORM_DIR)
 
 # libraries
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
-set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set libraries $::env(ARRAY_LIBS)
 set lane_lef $::env(LANE_LEF)
 set lane_lib $::env(LANE_LIB)
@@ -24,10 +24,13 @@ set tap_distance 25
 
 # power grid
 set rail_width 0.018
+# The M7 pairs at the two ends of the row stand clear of the tiles and their halos. A pair over
+# a tile's edge drew the core grid's M6 straps into the tile to reach it, and the two grids'
+# vias there broke the V6 cut spacing.
 set straps {
     M5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0}
     M6 {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0}
-    M7 {-width 0.544 -spacing 0.2 -pitch 10.8 -offset 3.0}
+    M7 {-width 0.544 -spacing 0.2 -pitch 10.944 -offset 9.6}
     M8 {-width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0}
     M9 {-width 1.6 -spacing 1.0 -pitch 21.6 -offset 6.0}
 }
@@ -47,3 +50,48 @@ set scan_swap {
     DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
 set lockup_master DLLx1_ASAP7_75t_L
+
+# corners
+# Repair times the slow and the fast corner together, and the final reports add the typical
+# one. The trunk's SLVT buffers and the tile's views come in at every corner.
+set repair_corners {ss ff}
+set final_corners {ss tt ff}
+set trunk_library $platform/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
+
+# clock tree
+# The trunk buffers stand in a column of the west margin. A branch point lies in the channel
+# between two tiles, where there are no rows, so each buffer steps out of the channel toward
+# its own arm.
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set lane_pin_buffer BUFx12f_ASAP7_75t_SL
+set lane_pin_x 10.5
+set trunk_x 8.0
+set trunk_offset 3.24
+# The trunk is 160 nm wide on M7. The minimum width doubled, 64 nm, is an even multiple of
+# it, which the layer's width table leaves out and the sign-off deck refuses (M7.W.3). The
+# wide spacing on M2 to M5 keeps the global router on M6 and M7: without it, it took 9 of
+# the 57 arms down to M3 or M5 to spare the wide M7 tracks.
+set trunk_rule {-width {M7 0.16} -spacing {M2:M5 0.3 M7 0.096}}
+set clock_layers M6-M7
+# The tree builder takes its skew and slew limits in ns. A slew of 75 ps at SS keeps the
+# clock pins under 60 ps at TT.
+set tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set strip_max_skew 0.020
+set clock_sink_slew 0.075
+set strip_delay_buffer BUFx4_ASAP7_75t_L
+set gate_buffer BUFx12f_ASAP7_75t_L
+
+# repair
+# Hold repair may also use the delay cells, which the bar on thin cells keeps out. It pads
+# only the ends that miss the margin: left to itself it also pads those that meet it, which
+# took over 5,000 delay cells in the east margin.
+set setup_margin 10
+set hold_margin 8
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# routing
+# Detailed routing starts only with no overflow and with setup at SS within this much of
+# being met.
+set route_setup_floor -10
+# The SLVT fill goes beside the trunk's SLVT buffers.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
