@@ -255,9 +255,12 @@ which leaves a 5.94 um channel, and lane k sits at y = 41.04 + 129.6 k um. The d
 Clocking
 --------
 
-The core clock enters the top at the middle of the west edge. A balanced binary tree with
-double-width M7 trunks and one buffer for each arm at every branch point brings it to every
-tile's ``clk`` pin with equal wire length, with a leaf for the strip. Budget at SS: top 340 ps
+The core clock enters the top at the middle of the west edge. A balanced binary tree of M7
+trunks, 160 nm wide (the M7 minimum width doubled is a width that the layer's width table
+leaves out, rule M7.W.3, so the trunk takes the next legal width), with one buffer for each arm
+at every branch point, brings it to every tile's ``clk`` pin with equal wire length; each arm
+ends in a buffer beside its tile's ``clk`` pin, and a leaf serves the strip. The trunk stands in
+a column of the west margin, clear of the M7 power straps (pitch 10.944 um, offset 9.6 um). Budget at SS: top 340 ps
 and tile 200 ps nominal, 567 ps with the 5% late derate against the 595 ps cap; tile 210 ps
 against its 250 ps cap. The top matches the 16 tile pins and the strip within 20 ps and the tile's
 spread stays under 80 ps, so the skew across the block stays within 100 ps.
