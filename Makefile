@@ -254,7 +254,7 @@ doc/images/dfe_lane.png: $(LANE_BUILD)/picture.sha
 LANE_VIEWS = $(LANE_BUILD)/views
 
 $(LANE_BUILD)/views.sha: $(LANE_BUILD)/6_final.odb FORCE
-	$(call hash_inputs,$< $(LANE_SDC) $(LANE_SETTINGS) flow/lane/views.tcl flow/lane/check_views.tcl,$(PNR_VERSION))
+	$(call hash_inputs,$< $(LANE_SDC) $(LANE_SETTINGS) flow/lane/views.tcl flow/lane/abstract.tcl flow/lane/check_views.tcl,$(PNR_VERSION))
 
 $(LANE_VIEWS)/passed: $(LANE_BUILD)/views.sha
 	@echo "lane: views"

@@ -10,6 +10,32 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 estimate_parasitics -placement
 read_constraints_on_tree
 
+# edge bands: each edge keeps only its pin layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {round($edge_band * $dbu)}]
+set width [expr {round($tile_width * $dbu)}]
+set height [expr {round($tile_height * $dbu)}]
+set band_boxes [dict create \
+    west  [list 0 0 $band $height] \
+    east  [list [expr {$width - $band}] 0 $width $height] \
+    south [list 0 0 $width $band] \
+    north [list 0 [expr {$height - $band}] $width $height]]
+set tech [ord::get_db_tech]
+set signal_layers {}
+for {set level [[$tech findLayer $min_routing_layer] getRoutingLevel]} \
+    {$level <= [[$tech findLayer $max_routing_layer] getRoutingLevel]} {incr level} {
+    lappend signal_layers [$tech findRoutingLayer $level]
+}
+dict for {edge box} $band_boxes {
+    foreach layer $signal_layers {
+        if {[$layer getName] ne [dict get $side_layers $edge]} {
+            odb::dbObstruction_create $block $layer {*}$box
+        }
+    }
+}
+puts "edge bands: [format %.2f $edge_band] um, [llength [$block getObstructions]] obstructions"
+
 # global route
 set reports $build/reports
 file mkdir $reports

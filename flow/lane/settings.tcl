@@ -74,6 +74,13 @@ set max_routing_layer M6
 # Global routing must end without overflow, and detailed routing starts only where setup
 # at SS is within this much of being met.
 set route_setup_floor -10
+# Along each edge a band where only that edge's pin layer carries signals, so that every pin's
+# wire runs straight in before it turns or changes layer. Wires along the edge beside the pins
+# broke the top's spacing and end-of-line rules against the top's wires to the same pins.
+set edge_band 0.5
+# the abstract gives the real shapes within this distance of the edges, which is less than
+# the core margin, so no cell stands there
+set edge_zone 1.0
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # placement

@@ -29,5 +29,5 @@ read_sdc $views/dfe_lane_$corner.sdc
 write_timing_model -library_name dfe_lane_$corner $views/dfe_lane_$corner.lib
 
 if {$corner eq "ss"} {
-    write_abstract_lef $views/dfe_lane.lef
+    source flow/lane/abstract.tcl
 }
