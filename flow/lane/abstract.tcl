@@ -1,15 +1,25 @@
 # The abstract's writer merges nearby shapes into wide obstructions, which near the edges
-# covered whole rows of pins and left the top's router too little room. Near the edges the
-# abstract therefore takes the real shapes instead: a pin's own straight wire through the edge
-# band becomes part of that pin, and every other shape there an obstruction on its own layer.
-# Further in, the writer's obstructions stand, cut back to the interior.
+# covered whole rows of pins and left the top's router too little room. Near the edges, and
+# around each pin's own wiring on its layer, the abstract therefore takes the real shapes: the
+# pin grows by its net's wires on that layer that connect to it, and every other shape there
+# is an obstruction on its own layer. Elsewhere the writer's obstructions stand, cut back to
+# leave those places. M1 and the implant layers keep the writer's shapes, since the top routes
+# from M2.
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set zone [expr {round($edge_zone * $dbu)}]
+set halo [expr {round($pin_halo * $dbu)}]
 set die [$block getDieArea]
 set inner [list [expr {[$die xMin] + $zone}] [expr {[$die yMin] + $zone}] \
     [expr {[$die xMax] - $zone}] [expr {[$die yMax] - $zone}]]
+set exact_layers {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] in {ROUTING CUT} && [$layer getName] ni {M1 V0}} {
+        lappend exact_layers [$layer getName]
+    }
+}
 
 proc boxes_of {shape} {
     if {[$shape isVia]} {
@@ -23,40 +33,31 @@ proc boxes_of {shape} {
     list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
 }
 
-proc inside {box area} {
-    lassign $box - x0 y0 x1 y1
-    lassign $area u0 v0 u1 v1
-    expr {$x0 >= $u0 && $y0 >= $v0 && $x1 <= $u1 && $y1 <= $v1}
-}
-
 proc touches {box other} {
     lassign $box - x0 y0 x1 y1
     lassign $other - u0 v0 u1 v1
     expr {$x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1}
 }
 
-# the part of a wire between the pin's edge and the interior, where the writer's obstructions
-# take over
-proc edge_part {shape port} {
-    lassign $shape layer x0 y0 x1 y1
-    lassign $port - u0 v0 u1 v1
-    lassign $::inner i0 j0 i1 j1
-    set die [$::block getDieArea]
-    if {$u0 == [$die xMin]} {
-        set x1 [expr {min($x1, $i0)}]
-    } elseif {$u1 == [$die xMax]} {
-        set x0 [expr {max($x0, $i1)}]
-    } elseif {$v0 == [$die yMin]} {
-        set y1 [expr {min($y1, $j0)}]
-    } elseif {$v1 == [$die yMax]} {
-        set y0 [expr {max($y0, $j1)}]
+# a rectangle less another, as up to four rectangles
+proc subtract {box cut} {
+    lassign $box layer x0 y0 x1 y1
+    lassign $cut - u0 v0 u1 v1
+    if {$u0 >= $x1 || $u1 <= $x0 || $v0 >= $y1 || $v1 <= $y0} {
+        return [list $box]
     }
-    list $layer $x0 $y0 $x1 $y1
+    set pieces {}
+    if {$v0 > $y0} { lappend pieces [list $layer $x0 $y0 $x1 $v0] }
+    if {$v1 < $y1} { lappend pieces [list $layer $x0 $v1 $x1 $y1] }
+    set low [expr {max($y0, $v0)}]
+    set high [expr {min($y1, $v1)}]
+    if {$u0 > $x0} { lappend pieces [list $layer $x0 $low $u0 $high] }
+    if {$u1 < $x1} { lappend pieces [list $layer $u1 $low $x1 $high] }
+    return $pieces
 }
 
-# shapes near the edges, by net
-set pin_shapes [dict create]
-set obstructions {}
+# every net's shapes on the exact layers
+set net_shapes [dict create]
 foreach net [$block getNets] {
     set shapes {}
     if {[$net getWire] ne "NULL"} {
@@ -72,34 +73,76 @@ foreach net [$block getNets] {
             lappend shapes {*}[boxes_of $sbox]
         }
     }
-    set shapes [lsearch -all -inline -not -exact [lmap box $shapes {
-        expr {[inside $box $inner] ? "" : $box}
-    }] ""]
+    dict set net_shapes $net [lsearch -all -inline -index 0 -regexp $shapes "^([join $exact_layers |])\$"]
+}
 
-    # a pin grows by its net's wires on its layer that overlap it, which near the edge run
-    # straight in
-    set ports {}
-    if {![$net isSpecial]} {
-        foreach bterm [$net getBTerms] {
-            foreach pin [$bterm getBPins] {
-                foreach box [$pin getBoxes] {
-                    lappend ports [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] \
-                        [$box xMax] [$box yMax]]
-                }
+# each pin with the wires on its layer that connect to it
+set pin_shapes [dict create]
+set exact_areas {}
+dict for {net shapes} $net_shapes {
+    if {[$net isSpecial] || ![llength [$net getBTerms]]} {
+        continue
+    }
+    set grown {}
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                lappend grown [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] \
+                    [$box xMax] [$box yMax]]
             }
         }
     }
-    foreach shape $shapes {
-        set grown 0
-        foreach port $ports {
-            if {[lindex $shape 0] eq [lindex $port 0] && [touches $shape $port]} {
-                dict lappend pin_shapes [$net getName] [edge_part $shape $port]
-                set grown 1
-                break
+    set layer [lindex $grown 0 0]
+    set rest [lsearch -all -inline -index 0 -exact $shapes $layer]
+    set added 1
+    while {$added} {
+        set added 0
+        set left {}
+        foreach shape $rest {
+            if {[lsearch -exact $grown $shape] < 0 &&
+                [llength [lsearch -all -inline -not -exact [lmap part $grown {touches $shape $part}] 0]]} {
+                lappend grown $shape
+                set added 1
+            } else {
+                lappend left $shape
             }
         }
-        if {!$grown} {
-            lappend obstructions $shape
+        set rest $left
+    }
+    set grown [lrange $grown 1 end]
+    dict set pin_shapes [$net getName] $grown
+    foreach shape $grown {
+        lassign $shape - x0 y0 x1 y1
+        lappend exact_areas [list $layer [expr {$x0 - $halo}] [expr {$y0 - $halo}] \
+            [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+    }
+}
+
+# places given exactly: the edge ring on every layer, and the pins' wiring with its halo on
+# the pin's layer
+set ring [list \
+    [list * [$die xMin] [$die yMin] [lindex $inner 0] [$die yMax]] \
+    [list * [lindex $inner 2] [$die yMin] [$die xMax] [$die yMax]] \
+    [list * [$die xMin] [$die yMin] [$die xMax] [lindex $inner 1]] \
+    [list * [$die xMin] [lindex $inner 3] [$die xMax] [$die yMax]]]
+set deep_areas [lsearch -all -inline -not -exact [lmap area $exact_areas {
+    expr {[touches $area [list - {*}$inner]] ? $area : ""}
+}] ""]
+set exact_areas [concat $ring $deep_areas]
+
+# real shapes there, other than the grown pins
+set obstructions {}
+dict for {net shapes} $net_shapes {
+    set grown [expr {[dict exists $pin_shapes [$net getName]] ? [dict get $pin_shapes [$net getName]] : {}}]
+    foreach shape $shapes {
+        if {[lsearch -exact $grown $shape] >= 0} {
+            continue
+        }
+        foreach area $exact_areas {
+            if {[lindex $area 0] in [list * [lindex $shape 0]] && [touches $shape $area]} {
+                lappend obstructions $shape
+                break
+            }
         }
     }
 }
@@ -112,33 +155,29 @@ set lines [split [read $source] \n]
 close $source
 file delete $merged
 
-set scale [expr {double($dbu)}]
 proc microns {box} {
     lassign $box - x0 y0 x1 y1
-    format "%.3f %.3f %.3f %.3f" [expr {$x0 / $::scale}] [expr {$y0 / $::scale}] \
-        [expr {$x1 / $::scale}] [expr {$y1 / $::scale}]
+    format "%.3f %.3f %.3f %.3f" [expr {$x0 / double($::dbu)}] [expr {$y0 / double($::dbu)}] \
+        [expr {$x1 / double($::dbu)}] [expr {$y1 / double($::dbu)}]
 }
 
 set abstract [open $views/dfe_lane.lef w]
 set section ""
 set pin ""
+set layer ""
 set kept 0
-set clipped 0
 foreach line $lines {
     if {[regexp {^  PIN (\S+)$} $line -> pin]} {
         set section pin
     } elseif {[regexp {^  OBS$} $line]} {
         set section obstruction
     } elseif {$section eq "pin" && [regexp {^    END$} $line] && [dict exists $pin_shapes $pin]} {
-        # the extra port shapes close the pin's PORT
-        set layer ""
+        # the grown shapes close the pin's PORT
         foreach shape [dict get $pin_shapes $pin] {
-            if {[lindex $shape 0] ne $layer} {
-                set layer [lindex $shape 0]
-                puts $abstract "      LAYER $layer ;"
-            }
+            puts $abstract "      LAYER [lindex $shape 0] ;"
             puts $abstract "        RECT  [microns $shape] ;"
         }
+    } elseif {$section eq "obstruction" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
     } elseif {$section eq "obstruction" && [regexp {^  END$} $line]} {
         set layer ""
         foreach shape [lsort -index 0 $obstructions] {
@@ -149,22 +188,23 @@ foreach line $lines {
             puts $abstract "      RECT  [microns $shape] ;"
         }
         set section ""
-    } elseif {$section eq "obstruction" &&
+    } elseif {$section eq "obstruction" && $layer in $exact_layers &&
               [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)(\s*;.*)$} $line -> head x0 y0 x1 y1 tail]} {
-        lassign $inner u0 v0 u1 v1
-        set x0 [expr {max(round($x0 * $dbu), $u0)}]
-        set y0 [expr {max(round($y0 * $dbu), $v0)}]
-        set x1 [expr {min(round($x1 * $dbu), $u1)}]
-        set y1 [expr {min(round($y1 * $dbu), $v1)}]
-        if {$x1 <= $x0 || $y1 <= $y0} {
-            incr clipped
-            continue
+        set pieces [list [list $layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]]
+        foreach area $exact_areas {
+            if {[lindex $area 0] in [list * $layer]} {
+                set pieces [concat {*}[lmap piece $pieces { subtract $piece $area }]]
+            }
         }
-        incr kept
-        set line "$head[microns [list - $x0 $y0 $x1 $y1]]$tail"
+        foreach piece $pieces {
+            puts $abstract "$head[microns $piece]$tail"
+            incr kept
+        }
+        continue
     }
     puts $abstract $line
 }
 close $abstract
-puts "abstract: [dict size $pin_shapes] pins grown by their wires, [llength $obstructions] edge shapes,\
-    $kept merged obstructions kept in the interior and $clipped dropped"
+puts "abstract: [dict size $pin_shapes] pins grown by their wires, [llength $deep_areas] of them\
+    beyond the edge zone, [llength $obstructions] exact shapes, $kept obstruction pieces kept"

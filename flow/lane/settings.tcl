@@ -81,6 +81,8 @@ set edge_band 0.5
 # the abstract gives the real shapes within this distance of the edges, which is less than
 # the core margin, so no cell stands there
 set edge_zone 1.0
+# and around each pin's wiring on its layer, where that runs further in
+set pin_halo 0.3
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # placement
