@@ -23,6 +23,7 @@ report_clock_tree $reports/5_global_clock.txt $repair_corners
 report_slack $reports/5_global_slack.txt {*}$repair_corners
 
 # repair on the global routes
+tighten_west_hold
 global_route -start_incremental
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only

@@ -159,3 +159,9 @@ proc report_slack {file setup_corner hold_corner} {
     puts [read $in]
     close $in
 }
+
+# repair only: the west inputs' earliest arrival moved ahead by the allowance
+proc tighten_west_hold {} {
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::west_hold_allowance}] \
+        [get_ports {ffe_valid[*] ffe_data[*]}]
+}
