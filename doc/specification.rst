@@ -301,3 +301,11 @@ register port           1.8 ns       n/a            on ``reg_clk``, 4 ns
 A chain hop from a flip-flop in one tile to a flip-flop in the next is one cycle, closed at the
 top through the tile's timing models. The static IR-drop limit of 3% per rail is shared as 1% in
 the tile and 2% at the top.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2ae72f3, the last commit that changed ``rtl/``. Both levels were
+routed to GDS from that RTL and went through whole sign-off runs, and line and branch coverage
+passes at both levels in every CI run (100% and 100% in the tile, 99.4% and 98.2% in the
+array). A later change to the RTL is made as an ECO.
