@@ -10,4 +10,7 @@ run         level      stage       setup WNS  setup TNS  hold WNS    overflow  D
 lane 001    dfe_lane   placement   +21.2      0          +0.9 (SS)   n/a       n/a   3,622 um2, 23,675 cells, 49.9% of the core
 lane 002    dfe_lane   routed      +35.1      0          +7.8 (FF)   0         0     3,740 um2, 25,638 cells, 52.1% of the core
 array 001   dfe_array  placement   +82.2      0          +36.9 (SS)  n/a       n/a   7,317 logic cells and 8,147 port buffers
+array 002   dfe_array  routed      +79.0      0          +6.9 (FF)   0         48    20,046 cells, 1,532 hold cells
+lane 004    dfe_lane   routed      +40.9      0          +8.5 (FF)   0         0     3,741 um2, 25,646 cells, 52.1% of the core
+array 003   dfe_array  routed      +75.2      0          +4.3 (FF)   0         0     22,811 cells
 ==========  =========  ==========  =========  =========  ==========  ========  ====  ============================================
