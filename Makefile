@@ -42,7 +42,7 @@ lane_env = FLOW_BUILD=$(LANE_BUILD) FLOW_LIBS='$(LANE_LIBS)' FLOW_DONT_USE='$(LA
 lane_check_env = CHECK_LIBS='$(LANE_LIBS)' CHECK_DB=$(LANE_BUILD)/3_place.odb
 
 .PHONY: lane-all lane-synth lane-floorplan lane-pdn lane-place lane-report lane-abstract \
-    lane-equiv lane-check-floorplan lane-check-selftest lane-cts lane-route lane-final lane-gds \
+    lane-equiv lane-check-floorplan lane-check-selftest lane-cts lane-route lane-eco lane-final lane-gds \
     lane-picture lane-views lane-check-views-selftest
 
 lane-all: lane-place lane-report lane-abstract lane-equiv lane-check-floorplan lane-final lane-gds \
@@ -58,6 +58,7 @@ lane-equiv: $(LANE_BUILD)/equiv/passed
 lane-check-floorplan: $(LANE_BUILD)/floorplan.passed
 lane-cts: $(LANE_BUILD)/4_cts.odb
 lane-route: $(LANE_BUILD)/5_route.odb
+lane-eco: $(LANE_BUILD)/5_eco.odb
 lane-final: $(LANE_BUILD)/6_final.odb
 lane-gds: $(LANE_BUILD)/6_final.gds
 lane-picture: doc/images/dfe_lane.png
@@ -215,8 +216,18 @@ $(LANE_BUILD)/5_route.odb: $(LANE_BUILD)/5_route.sha
 	$(call no_unmatched,$(LANE_LOGS)/5_route.log,$(PNR_UNMATCHED))
 	@grep -E '^(Total wire length =|\[INFO DRT-0199\])' $(LANE_LOGS)/5_route.log | tail -2
 
+# repair of what the routed layout misses, or the routed layout passed through
+$(LANE_BUILD)/5_eco.sha: $(LANE_BUILD)/5_route.odb FORCE
+	$(call hash_inputs,$< $(LANE_SDC) $(LANE_SETTINGS) $(LANE_LAYOUT) flow/lane/5_eco.tcl,$(PNR_VERSION))
+
+$(LANE_BUILD)/5_eco.odb: $(LANE_BUILD)/5_eco.sha
+	@echo "lane: eco"
+	@$(lane_env) $(call pnr_run,flow/lane/5_eco.tcl,$(LANE_LOGS)/5_eco.log)
+	$(call no_unmatched,$(LANE_LOGS)/5_eco.log,$(PNR_UNMATCHED))
+	@cat $(LANE_BUILD)/reports/5_eco.txt
+
 # final layout, netlist, parasitics and timing
-$(LANE_BUILD)/6_final.sha: $(LANE_BUILD)/5_route.odb FORCE
+$(LANE_BUILD)/6_final.sha: $(LANE_BUILD)/5_eco.odb FORCE
 	$(call hash_inputs,$< $(LANE_SDC) $(LANE_SETTINGS) $(LANE_LAYOUT) flow/lane/6_final.tcl,$(PNR_VERSION))
 
 $(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/6_final.sha

@@ -117,11 +117,12 @@ $(ARRAY_BUILD)/4_cts.odb: $(ARRAY_BUILD)/4_cts.sha
 	@cat $(ARRAY_BUILD)/reports/4_cts_clock.txt $(ARRAY_BUILD)/reports/4_cts_slack.txt
 
 # global and detailed routing, fill
-.PHONY: array-route array-final array-gds array-picture
+.PHONY: array-route array-eco array-final array-gds array-picture
 array-route: $(ARRAY_BUILD)/5_route.odb
+array-eco: $(ARRAY_BUILD)/5_eco.odb
 array-final: $(ARRAY_BUILD)/6_final.odb
 array-gds: $(ARRAY_BUILD)/6_final.gds
-array-picture: doc/images/dfe_array.png
+array-picture: doc/images/dfe_array.png doc/images/dfe_array_column.png
 
 $(ARRAY_BUILD)/5_route.sha: $(ARRAY_BUILD)/4_cts.odb FORCE
 	$(call hash_inputs,$< $(ARRAY_SDC) $(ARRAY_LAYOUT) flow/array/route.tcl,$(PNR_VERSION))
@@ -132,8 +133,17 @@ $(ARRAY_BUILD)/5_route.odb: $(ARRAY_BUILD)/5_route.sha
 	@cat $(ARRAY_BUILD)/reports/5_global_repaired_slack.txt
 	@grep -E '^\[INFO DRT-0199\]' $(ARRAY_LOGS)/5_route.log | tail -1
 
+# repair of what the routed layout misses, or the routed layout passed through
+$(ARRAY_BUILD)/5_eco.sha: $(ARRAY_BUILD)/5_route.odb FORCE
+	$(call hash_inputs,$< $(ARRAY_SDC) $(ARRAY_LAYOUT) flow/array/eco.tcl,$(PNR_VERSION))
+
+$(ARRAY_BUILD)/5_eco.odb: $(ARRAY_BUILD)/5_eco.sha
+	$(array_env) $(call pnr_run,flow/array/eco.tcl,$(ARRAY_LOGS)/5_eco.log)
+	$(call no_unmatched,$(ARRAY_LOGS)/5_eco.log,$(PNR_UNMATCHED))
+	@cat $(ARRAY_BUILD)/reports/5_eco.txt
+
 # final layout, netlist, parasitics and timing
-$(ARRAY_BUILD)/6_final.sha: $(ARRAY_BUILD)/5_route.odb FORCE
+$(ARRAY_BUILD)/6_final.sha: $(ARRAY_BUILD)/5_eco.odb FORCE
 	$(call hash_inputs,$< $(ARRAY_SDC) $(ARRAY_LAYOUT) flow/array/final.tcl,$(PNR_VERSION))
 
 $(ARRAY_BUILD)/6_final.odb: $(ARRAY_BUILD)/6_final.sha

@@ -3,7 +3,7 @@ source flow/array/checks.tcl
 source flow/array/timing.tcl
 source flow/check/stage.tcl
 
-open_corners 5_route $final_corners
+open_corners 5_eco $final_corners
 source $platform/setRC.tcl
 set reports $out_dir/reports
 

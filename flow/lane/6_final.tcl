@@ -1,7 +1,7 @@
 source flow/lane/common.tcl
 source flow/lane/timing.tcl
 source flow/check/stage.tcl
-open_corners 5_route $final_corners
+open_corners 5_eco $final_corners
 source $platform/setRC.tcl
 
 # The database and the DEF are written ahead of extraction, which drops the router's
