@@ -137,40 +137,52 @@ check-flat_timing-selftest:
 	@$(call expect_refusal,tests/cases/flat_timing_heavy_wires,$(CHECKS_BUILD)/selftest/flat_timing/check.log)
 	@echo "flat_timing: the check refused the heavy wires"
 
-# the tiles as their views against the flat array, pin by pin
-MODEL_RESULTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_BUILD)/model/$(mode).$(corner).pins.txt))
+# the tiles as their views against the flat array, pin by pin, from one reference
+MODEL_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode).$(corner)))
+MODEL_RESULTS = $(foreach session,$(MODEL_SESSIONS),$(CHECKS_BUILD)/model/$(session).views.pins.txt \
+    $(CHECKS_BUILD)/model/$(session).flat.pins.txt)
+MODEL_INPUTS = $(TOP_NETLIST) $(foreach mode,$(FLAT_MODES),constraints/dfe_array_$(mode).sdc) \
+    scripts/flat_design.tcl scripts/model_vs_flat.tcl
 
-$(CHECKS_BUILD)/model/%.pins.txt: $(TOP_NETLIST) $(LANE_BUILD)/views/passed \
-    $(foreach mode,$(FLAT_MODES),constraints/dfe_array_$(mode).sdc) scripts/flat_design.tcl scripts/model_vs_flat.tcl
+# The views session records the reference that the flat session then takes.
+$(CHECKS_BUILD)/model/%.views.pins.txt: $(MODEL_INPUTS) $(LANE_BUILD)/views/passed
 	@mkdir -p $(@D)
 	@echo "views: $(call mode_of,$*) at $(call corner_of,$*)"
-	@$(flat_env) CHECK_BLOCK_VIEW=$(TILE_VIEW) CHECK_RESULTS=$(@D) CHECK_MODE=$(call mode_of,$*) \
+	@$(flat_env) CHECK_STAGE=views CHECK_BLOCK_VIEW=$(TILE_VIEW) CHECK_RESULTS=$(@D) CHECK_MODE=$(call mode_of,$*) \
 	    CHECK_CORNER=$(call corner_of,$*) CHECK_SDC=constraints/dfe_array_$(call mode_of,$*).sdc \
-	    $(call pnr_run,scripts/model_vs_flat.tcl,$(@D)/$*.log) || { grep -m 3 -E '^Error' $(@D)/$*.log; exit 1; }
+	    $(call pnr_run,scripts/model_vs_flat.tcl,$(@D)/$*.views.log) || { grep -m 3 -E '^(Error|FAIL)' $(@D)/$*.views.log; exit 1; }
+
+$(CHECKS_BUILD)/model/%.flat.pins.txt: $(CHECKS_BUILD)/model/%.views.pins.txt $(TILE_NETLIST)
+	@echo "flat against views: $(call mode_of,$*) at $(call corner_of,$*)"
+	@$(flat_env) CHECK_STAGE=flat CHECK_RESULTS=$(@D) CHECK_MODE=$(call mode_of,$*) \
+	    CHECK_CORNER=$(call corner_of,$*) CHECK_SDC=constraints/dfe_array_$(call mode_of,$*).sdc \
+	    $(call pnr_run,scripts/model_vs_flat.tcl,$(@D)/$*.flat.log) || { grep -m 3 -E '^(Error|FAIL)' $(@D)/$*.flat.log; exit 1; }
 
 check-model_vs_flat:
 	@test -f $(TOP_NETLIST) || { echo "FAIL model_vs_flat: the top is not routed ($(TOP_NETLIST) is missing)"; exit 1; }
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(FLAT_RESULTS) $(MODEL_RESULTS) || true
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(MODEL_RESULTS) || true
 	@mkdir -p $(CHECKS_BUILD)/model
-	@CHECK_STAGE=compare CHECK_RESULTS=$(CHECKS_BUILD)/model CHECK_FLAT_RESULTS=$(CHECKS_BUILD)/flat \
-	    CHECK_BLOCK_VIEW=$(TILE_VIEW) CHECK_MODES='$(FLAT_MODES)' CHECK_CORNERS='$(FLAT_CORNERS)' \
+	@CHECK_STAGE=compare CHECK_RESULTS=$(CHECKS_BUILD)/model CHECK_BLOCK_VIEW=$(TILE_VIEW) \
+	    CHECK_MODES='$(FLAT_MODES)' CHECK_CORNERS='$(FLAT_CORNERS)' \
 	    tclsh scripts/model_vs_flat.tcl > $(CHECKS_BUILD)/model/check.log; \
 	    status=$$?; tail -25 $(CHECKS_BUILD)/model/check.log; exit $$status
 
 # The typical view stands in for the slow one, with the setup arc of scan_in[3] moved to the
 # falling edge, and is compared with the flat array in the functional mode at the slow corner.
+# The flat slacks are those of the check itself, whose reference is the same top's.
 check-model_vs_flat-selftest:
 	@test -f $(TOP_NETLIST) || { echo "model_vs_flat: the case needs the routed top ($(TOP_NETLIST) is missing)"; exit 1; }
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(CHECKS_BUILD)/flat/func.ss.txt
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(CHECKS_BUILD)/model/func.ss.flat.pins.txt
 	@rm -rf $(CHECKS_BUILD)/selftest/model_vs_flat && mkdir -p $(CHECKS_BUILD)/selftest/model_vs_flat/views
 	@sed -f tests/cases/model_vs_flat_wrong_view/wrong_view.sed $(LANE_BUILD)/views/dfe_lane_tt.lib \
 	    > $(CHECKS_BUILD)/selftest/model_vs_flat/views/dfe_lane_ss.lib
 	@cp $(LANE_BUILD)/views/dfe_lane_tt.lib $(LANE_BUILD)/views/dfe_lane_ff.lib $(CHECKS_BUILD)/selftest/model_vs_flat/views/
-	@$(flat_env) CHECK_BLOCK_VIEW=$(CHECKS_BUILD)/selftest/model_vs_flat/views/dfe_lane_CORNER.lib \
+	@$(flat_env) CHECK_STAGE=views CHECK_BLOCK_VIEW=$(CHECKS_BUILD)/selftest/model_vs_flat/views/dfe_lane_CORNER.lib \
 	    CHECK_RESULTS=$(CHECKS_BUILD)/selftest/model_vs_flat CHECK_MODE=func CHECK_CORNER=ss \
 	    CHECK_SDC=constraints/dfe_array_func.sdc \
-	    $(call pnr_run,scripts/model_vs_flat.tcl,$(CHECKS_BUILD)/selftest/model_vs_flat/func.ss.log)
-	@! CHECK_STAGE=compare CHECK_RESULTS=$(CHECKS_BUILD)/selftest/model_vs_flat CHECK_FLAT_RESULTS=$(CHECKS_BUILD)/flat \
+	    $(call pnr_run,scripts/model_vs_flat.tcl,$(CHECKS_BUILD)/selftest/model_vs_flat/func.ss.views.log)
+	@cp $(CHECKS_BUILD)/model/func.ss.flat.pins.txt $(CHECKS_BUILD)/selftest/model_vs_flat/
+	@! CHECK_STAGE=compare CHECK_RESULTS=$(CHECKS_BUILD)/selftest/model_vs_flat \
 	    CHECK_BLOCK_VIEW=$(CHECKS_BUILD)/selftest/model_vs_flat/views/dfe_lane_CORNER.lib CHECK_MODES=func \
 	    CHECK_CORNERS=ss tclsh scripts/model_vs_flat.tcl > $(CHECKS_BUILD)/selftest/model_vs_flat/check.log
 	@grep -E '^FAIL' $(CHECKS_BUILD)/selftest/model_vs_flat/check.log

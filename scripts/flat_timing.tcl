@@ -2,8 +2,7 @@ source scripts/flat_design.tcl
 
 set results $::env(CHECK_RESULTS)
 
-# One mode and one corner a session, as the constraints expect. The slacks at the tile pins
-# are kept for the comparison with the tile's views.
+# one mode and one corner a session, as the constraints expect
 if {[check_setting CHECK_STAGE] ne "summary"} {
     set mode $::env(CHECK_MODE)
     set corner $::env(CHECK_CORNER)
@@ -16,8 +15,7 @@ if {[check_setting CHECK_STAGE] ne "summary"} {
         report_checks -path_delay $delay -group_path_count 5 -digits 1 > $results/$mode.$corner.$side.rpt
     }
     close $out
-    set pins [write_pin_slacks $results/$mode.$corner.pins.txt $corner]
-    puts "$mode $corner: timed, slacks at $pins tile pins"
+    puts "$mode $corner: timed"
     exit 0
 }
 

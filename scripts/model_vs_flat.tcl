@@ -3,15 +3,85 @@ source scripts/flat_design.tcl
 set limit 10.0
 set results $::env(CHECK_RESULTS)
 
-# the top with the tiles as their views, one mode and one corner a session
-if {[check_setting CHECK_STAGE] ne "compare"} {
+# Both analyses count the port budgets from one reference, so that the difference measures
+# the views alone. The views session records the register and the mean arrival that the
+# constraints take at the top, and the flat session is given the same ones. Left alone, flat
+# timing would take them over the tiles' flops too, which moves the reference by up to 15 ps
+# and puts it inside a tile, where common-path credit reaches that tile's paths only.
+proc reference_file {} {
+    return $::env(CHECK_RESULTS)/$::env(CHECK_MODE).$::env(CHECK_CORNER).reference
+}
+
+# the port delay options of a clock, with the reference register by name
+proc reference_options {clock} {
+    set options [at_mean_arrival $clock]
+    if {[dict exists $options -reference_pin]} {
+        dict set options -reference_pin [get_full_name [dict get $options -reference_pin]]
+    }
+    return $options
+}
+
+proc record_reference {corner} {
+    set reference {}
+    foreach clock {clk reg_clk} {
+        dict set reference $clock [list [reference_options $clock] [mean_clock_arrival $clock $corner]]
+    }
+    set stream [open [reference_file] w]
+    puts $stream $reference
+    close $stream
+    return $reference
+}
+
+proc impose_reference {args} {
+    if {[info commands ::at_mean_arrival] eq ""} {
+        return
+    }
+    proc ::at_mean_arrival {clock} {
+        set options [lindex [dict get $::recorded_reference $clock] 0]
+        if {[dict exists $options -reference_pin]} {
+            dict set options -reference_pin [get_pins [dict get $options -reference_pin]]
+        }
+        return $options
+    }
+    proc ::mean_clock_arrival {clock {corner ""}} {
+        lindex [dict get $::recorded_reference $clock] 1
+    }
+}
+
+# the top with the tiles as their views, or flat, one mode and one corner a session
+set stage [check_setting CHECK_STAGE]
+if {$stage in {views flat}} {
     set mode $::env(CHECK_MODE)
     set corner $::env(CHECK_CORNER)
-    read_design $corner
-    read_mode $::env(CHECK_SDC) $corner
     file mkdir $results
-    set pins [write_pin_slacks $results/$mode.$corner.pins.txt $corner]
-    puts "$mode $corner: slacks at $pins tile pins"
+    read_design $corner
+    if {$stage eq "flat"} {
+        if {![file exists [reference_file]]} {
+            puts "FAIL model_vs_flat: [reference_file] is missing"
+            exit 1
+        }
+        set stream [open [reference_file]]
+        set ::recorded_reference [read $stream]
+        close $stream
+        trace add execution source leave impose_reference
+    }
+    read_mode $::env(CHECK_SDC) $corner
+    if {$stage eq "views"} {
+        set reference [record_reference $corner]
+    } else {
+        set reference $::recorded_reference
+        foreach clock {clk reg_clk} {
+            if {[reference_options $clock] ne [lindex [dict get $reference $clock] 0]} {
+                puts "FAIL model_vs_flat: the flat session did not take the reference of $clock"
+                exit 1
+            }
+        }
+    }
+    dict for {clock values} $reference {
+        puts [format "reference %s: %s, mean arrival %.1f ps" $clock [lindex $values 0] [lindex $values 1]]
+    }
+    set pins [write_pin_slacks $results/$mode.$corner.$stage.pins.txt $corner]
+    puts "$stage $mode $corner: slacks at $pins tile pins"
     exit 0
 }
 
@@ -61,8 +131,8 @@ set worst {0.0 "" "" "" ""}
 set rows {}
 foreach mode $::env(CHECK_MODES) {
     foreach corner $::env(CHECK_CORNERS) {
-        set flat_file $::env(CHECK_FLAT_RESULTS)/$mode.$corner.pins.txt
-        set model_file $results/$mode.$corner.pins.txt
+        set flat_file $results/$mode.$corner.flat.pins.txt
+        set model_file $results/$mode.$corner.views.pins.txt
         foreach file [list $flat_file $model_file] {
             if {![file exists $file]} {
                 puts "FAIL model_vs_flat: $file is missing"

@@ -2,8 +2,7 @@ source flow/lane/common.tcl
 open_stage 3_place
 
 # The views are written without driving cells, which the model would otherwise count into
-# every arc from the clock port, and without derates, which the top applies to the tile
-# instances like any cell.
+# every arc from the clock port. The derates stay, as for the final views.
 set view_corner $::env(FLOW_CORNER)
 set views $build/abstract
 file mkdir $views
@@ -11,7 +10,7 @@ set source [open $constraints]
 set copy [open $views/dfe_lane_views_$view_corner.sdc w]
 foreach line [split [read $source] \n] {
     set word [lindex [split [string trim $line]] 0]
-    if {$word ni {set_driving_cell set_timing_derate}} {
+    if {$word ne "set_driving_cell"} {
         puts $copy $line
     }
 }

@@ -11,11 +11,13 @@ read_db $build/6_final.odb
 read_spef $build/6_final_$corner.spef
 
 # The view is written without driving cells, which would count into every arc from the
-# clock port, and without derates, which the top applies to the tile like to any cell.
+# clock port. The derates stay: the writer applies them to the setup and hold arcs, which
+# hold the tile's own clock latency, while the arcs to the outputs come out without them and
+# the top derates them like any cell's.
 set source [open $constraints]
 set copy [open $views/dfe_lane_$corner.sdc w]
 foreach line [split [read $source] \n] {
-    if {![regexp {^\s*set_(driving_cell|timing_derate)\M} $line]} {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
         puts $copy $line
     }
 }
