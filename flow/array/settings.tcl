@@ -87,12 +87,12 @@ set gate_buffer BUFx12f_ASAP7_75t_L
 # took over 5,000 delay cells in the east margin.
 set setup_margin 10
 set hold_margin 8
-# Flat timing of the array reads the west inputs' hold about 21 ps tighter than the tile's
-# views do at FF: the mean clock arrival that the port budgets count from is 15 ps earlier
-# once the tiles' flops are seen, and the views' hold arcs are 6 ps short. Repair therefore
-# takes those inputs this much earlier than the constraints do, and keeps 8 ps more for the
-# loss from global to detailed routes.
-set west_hold_allowance 30
+# Repair takes the west inputs' hold this much earlier than the constraints do. Flat timing
+# counts the port budgets from the mean arrival over every flop, and so from the tiles'
+# registers, which come 4.8 ps before the strip's flops at FF on the routed top, and the
+# views differ from flat timing by up to 2.7 ps on a tile boundary path (array run 004).
+# The loss from global to detailed routes is left to the hold margin, as for every path.
+set west_hold_allowance 8
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing

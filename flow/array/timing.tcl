@@ -5,21 +5,28 @@ proc clock_arrival {pin corner clock} {
     list [expr {($early + $late) / 2.0}] $late
 }
 
-# the tile's own insertion at one corner, as its view gives it at the clock pin's slew
+# The tile's own insertion at one corner, as its view gives it at the clock pin's slew: the
+# middle of its earliest and latest registers. The mean over the tile's flops in flat timing
+# lies within a few ps of it, where the latest alone was 14 ps high at SS.
 proc lane_insertion {corner slew} {
     set stream [open [string map [list _ss.lib _$corner.lib] $::lane_lib]]
     set text [read $stream]
     close $stream
-    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"} $text -> template values]} {
-        error "timing: the $corner view of the tile has no clock tree path"
+    set ends {}
+    foreach side {min max} {
+        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"} $side]
+        if {![regexp $pattern $text -> template values]} {
+            error "timing: the $corner view of the tile has no $side clock tree path"
+        }
+        regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"} $template] $text -> index
+        set index [split $index ,]
+        set values [split $values ,]
+        for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
+        lassign [lrange $index $i-1 $i] x0 x1
+        lassign [lrange $values $i-1 $i] y0 y1
+        lappend ends [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
     }
-    regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"} $template] $text -> index
-    set index [split $index ,]
-    set values [split $values ,]
-    for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
-    lassign [lrange $index $i-1 $i] x0 x1
-    lassign [lrange $values $i-1 $i] y0 y1
-    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+    mean $ends
 }
 
 proc strip_registers {clock} {
