@@ -35,3 +35,15 @@ min = 50
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# tile outline at 52% utilization: 61.884 x 123.66 um
+[[goal]]
+figure = "die_area_um2"
+max = 7653
+
+# outline 2:1, height to width
+[[goal]]
+figure = "tile_aspect"
+value = "height_um / width_um"
+min = 1.98
+max = 2.02
