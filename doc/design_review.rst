@@ -121,40 +121,64 @@ Second review
 Surviving mutants
 -----------------
 
-The sign-off mutant check passes at both levels, with these survivors. The bench may not
-observe internal signals, and each survivor changes no port under the stimulus that the
-interface allows, so none of them has a test. The reasons were found by reading the RTL, and
-each survivor was also simulated against the unmutated RTL on random legal stimulus (11 tile
-runs of 100,000 to 200,000 cycles, 3 array runs of 100,000 cycles) with no output difference.
-A check of the clock-gate enables against the rule in the specification (Lane datapath,
-Thresholds and replicas) would catch the first five; it is not written.
+The sign-off mutant check passes at both levels with the survivors below. Each survivor was
+built as a copy of the RTL with its single change and simulated beside the unmutated RTL on the
+same stimulus, with every output compared in every cycle, valid or not, from the end of the
+first reset. The tile was driven for 200,000 to 1,000,000 cycles a run with resets of 4 to 12
+cycles, requests in the first cycle after each reset, forwarded requests, responses and
+reports, idle fields that change in every cycle, frame pulses of every period and adaptation
+with table writes meeting updates. The array was driven for 200,000 core cycles in each of
+three runs per survivor: with core and register resets alone and together, at their minimum
+lengths and longer and in every phase of a transfer, and without resets. The host kept to the
+four-phase handshake and raised each request as early as it may, with sequencer states and
+short acquisitions, ``ERR_COUNT`` clears meeting reports and accesses to lanes 0 to 31. In every
+run the changed signal of the mutant differed from the unmutated one in many cycles, and only
+array 12 changed an output, and only once the host moved its fields during a transfer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 35 55
+   :widths: 10 30 60
 
    * - level, mutant
      - change
-     - why no port sees it
+     - test that catches it, or why none can
    * - tile 91
      - threshold master's gate always open
-     - every extra load writes the value already held, because the table changes only through writes, updates or reset, which open the gate anyway
+     - None can. The master loads in the cycle after every table write or update and in every
+       cycle of reset, so an extra load writes the value already held. The two differ only
+       after a reset of one cycle, which leaves the reset table with the old thresholds in the
+       unmutated tile, and the interface requires ``rst_in_n`` low for at least 4 cycles.
+       Resets of 2 and 3 cycles showed no difference either.
    * - tile 103
      - replicas' gate always open
-     - the master changes only in a cycle after its own gate was open, when the replicas load anyway
+     - None can. The replicas load in the cycle after every load of the master and in every
+       cycle of reset, so from the first reset on both versions hold the master of the cycle
+       before. No difference was seen, also with resets of 1 to 3 cycles.
    * - array 17
      - test enable tied high at lane 7's replica gate 4
-     - as tile 103
+     - None can, as for tile 103.
    * - array 1
-     - test enable inverted at lane 0's error-slicer gate
-     - the extra loads are read only on cycles where both versions hold the same data
+     - test enable inverted at lane 0's error-slicer gate, which opens it in every cycle
+     - None can. The sum registers take the error slicers' outputs only in the cycle after
+       ``decision_valid``, when both versions have loaded them, and in reset, whose sums are
+       never used. The extra loads fall in cycles without ``decision_valid``.
    * - array 9
-     - the top's request register loads every cycle
-     - tiles read the request fields only with ``req_valid``, and in the grant cycle both versions load the same values
+     - the top's request register loads in every cycle
+     - None can. The request fields reach only the chain, which has no array port. A tile reads
+       them only in the cycle after a valid request, which both versions load in its grant cycle,
+       and otherwise passes them to lane 15's request outputs, which the array leaves open.
    * - array 12
      - ``!xreq`` dropped from the register port's accept
-     - the extra accept reloads the hold registers from fields that the host must hold until ``reg_ack``
+     - Run ``reset_core``. The port takes the host's fields only when it accepts the request
+       (Egeria-DFE interface, Register port). The run moves ``reg_addr`` to another register in
+       the cycle after the port has taken a read of lane 15, then resets the core, which makes the
+       core side copy the request again. The mutant has reloaded its hold registers in the busy
+       state and reads the moved address.
    * - array 96
      - lane 14 forwards its own requests
-     - lane 15 passes them to its request output, which the array leaves open
+     - None can. Lane 15 receives them with ``hop`` 15, does not answer them and passes them to
+       its request outputs, which the array leaves open.
 
+The tile's and the array's clock-gate survivors (tile 91 and 103, array 1 and 17) also differ
+with ``scan_en`` high under functional clocking. That is no functional mode, because the scan
+chains exist only in the layout, and the sign-off configuration holds ``scan_en`` at 0.

@@ -209,6 +209,13 @@ is valid while ``reg_ack`` is high (0 for a write). The host then lowers ``reg_r
 lowers ``reg_ack`` in the next cycle. A new request may be raised in the cycle after ``reg_ack``
 has been seen low.
 
+The port takes ``reg_write``, ``reg_addr`` and ``reg_wdata`` once for each request, at the end of
+the cycle in which it accepts the request, and a change of the fields after that cycle does not
+change the transfer. This holds also when a core reset makes the core side perform the transfer
+after the reset. The port accepts a request in the first cycle in which ``reg_req`` is high and
+both sides are idle. A request raised after an acknowledged transfer, with no reset asserted
+since that transfer's ``reg_ack`` rose, is therefore accepted in its first cycle.
+
 Address map:
 
 ===============================  ======================================================

@@ -149,6 +149,10 @@ done      ``reg_req`` low                                              lower ``r
 ``xreq`` is withdrawn as soon as the completion is seen, so a core reset after that point cannot
 make the core side perform the transfer again.
 
+The hold registers load only in the idle state. A change of the host's fields while the port is
+busy is therefore ignored, also when a core reset makes the core side copy the hold registers
+again after the reset.
+
 The ``clk`` side, with ``xreq_s`` the synchronized ``xreq``:
 
 ==========  =========================================================  ========================
@@ -239,6 +243,36 @@ tile with scan 22,298 logic cells. Placed runs at 18, 20, 22 and 24 gave 22,776,
 and 24,339, so ``ERR_SLICERS`` is 22, which brings the placed tile nearest 24,000 cells (22,443
 after synthesis).
 
+The top's own logic is planned at about 5,500 cells after synthesis. The architecture's estimate
+of 11,000 (Egeria-DFE architecture, Size) was made before the units were designed, and the units
+need less than it allowed for. The chain answers every lane at a fixed cycle and carries one
+transaction at a time, so the chain master keeps no queue and no time-out. The sequencers share
+the acquisition length and both steps in ``SEQ_CFG``, and each keeps only its state, its
+acquisition count and its pending write. The adaptation control value is formed once, in the
+chain master, when a write is granted. Reports from every lane arrive one at a time on the single
+report bus from tile 0, so each error counter is one 32-bit saturating adder of a 10-bit count
+behind a clock gate. Synthesis of the top against the routed tile's views (array run 003) gives
+5,537 cells, with 1,091 flip-flops and 35 clock gates. The routed top has 22,811 cells, among them
+the port buffers of every ``ffe_*`` and ``fec_*`` pin, the hold cells and the clock trees.
+
+The counts by unit come from a synthesis with each unit kept as a module of its own, which stops
+optimization across their borders and costs 217 cells. It was run at commit 385c954 (RTL of
+2ae72f3) against the views of lane run 004, by
+``make array-synth ARRAY_BUILD=build/size/units SYNTH_SCRIPT=tools/synth_units.tcl``.
+
+==============================  ======  ==========  ===========
+unit                            cells   flip-flops  clock gates
+==============================  ======  ==========  ===========
+register port                   263     87          1
+crossing                        262     86          0
+chain master, top registers     844     98          2
+adaptation sequencers (16)      1,539   304         16
+error counters (16)             2,821   512         16
+reset synchronizers             8       4           0
+inverters, tie cell (top)       17      0           0
+total                           5,754   1,091       35
+==============================  ======  ==========  ===========
+
 The tile's outline is 61.884 x 123.66 um (1146 sites by 458 rows, 2:1). The placed tile with
 scan fills 49.9% of its core (3,622 um2 of cells), and the clock tree and repair are expected to
 add about 2 points, so the routed tile lands near 52%. The core keeps 1.08 um clear on each
@@ -273,14 +307,29 @@ Timing views of the tile
 
 The tile's Liberty views are written from the routed, extracted tile, one corner (SS, TT, FF) in
 each session, from an SDC without driving cells, so that the clock pin's driver is not counted
-into every arc. They carry the tile's clock latency in their arcs. They are written without
-derates, and the top derates the tile instances by 5% early and late like any other cell, so that
-setup and hold at the top see the same scaling of each arc as flat timing does. A view written
-with the late derate alone would overstate hold slack on every chain hop by about 20 ps.
+into every arc. They carry the tile's clock latency in their arcs, and they are written with the
+tile's 5% derates in force. The writer applies the derates to the setup and hold arcs of the
+inputs, whose values hold the tile's own capture latency, and leaves the arcs from ``clk`` to the
+outputs without them. The top derates the tile instances by 5% early and late like any other
+cell, which scales those output arcs, latency and data together, exactly as flat timing scales
+the paths inside the tile. Views written without derates left the input arcs 6 to 16 ps
+optimistic, because flat timing takes the capture latency early for setup and late for hold.
 
 The views are written with ``scan_en_in`` free, so that every ``scan_in`` pin has setup and hold
 arcs as well as the functional ones, and the tile-to-tile scan links are timed in shift mode.
-The flat-versus-model comparison covers setup and hold on every tile boundary path in both modes.
+
+The flat-versus-model comparison covers setup and hold on every tile boundary path in both modes,
+at SS and FF: the slack at every signal pin of every tile, once with the tiles as their views and
+once flat. Both analyses count the port budgets from one reference, the register and mean
+arrival that the constraints take at the top with the views, so that the difference measures the
+views alone. The worst difference must stay within 10 ps.
+
+Flat timing itself counts the port budgets from the mean arrival over every flop, which the
+tiles' registers dominate, while sign-off at the top counts them from the strip's flops. The
+strip's arm therefore leaves the trunk at the branch of lanes 0 to 3, which brings the strip's
+flops within about 7 ps of the tiles' inner registers. The top's repair takes the west inputs'
+hold 8 ps earlier than the constraints do, for the 4.8 ps by which the strip's flops follow the
+tiles' registers at FF and the 2.7 ps of the views' worst error (array run 004).
 
 Timing budgets
 --------------

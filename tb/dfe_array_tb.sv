@@ -4,7 +4,11 @@ module dfe_array_tb;
 
   import dfe_pkg::*;
 
+`ifdef DFE_ARRAY_TB_LANES
+  localparam int LANES = `DFE_ARRAY_TB_LANES;
+`else
   localparam int LANES = 16;
+`endif
   localparam int LATENCY = 6;
   localparam int DEPTH = 8;
   localparam int FRAME = 32;
@@ -70,7 +74,16 @@ module dfe_array_tb;
   logic [31:0] model_reg_rdata;
   logic [LANES-1:0] model_known;
 
+  // The 800G part's lane count (+define+DFE_ARRAY_TB_LANES=8) is passed to the design and the
+  // model. Without the define both keep their default, because sign-off refuses a bench that
+  // overrides the design's parameters.
+`ifdef DFE_ARRAY_TB_LANES
+  dfe_array #(
+    .LANES(LANES)
+  ) dut (
+`else
   dfe_array dut (
+`endif
     .clk       (clk),
     .reg_clk   (reg_clk),
     .core_rst_n(core_rst_n),
@@ -90,7 +103,13 @@ module dfe_array_tb;
     .scan_out  (scan_out)
   );
 
+`ifdef DFE_ARRAY_TB_LANES
+  dfe_array_model #(
+    .LANES(LANES)
+  ) model (
+`else
   dfe_array_model model (
+`endif
     .clk       (clk),
     .reg_clk   (reg_clk),
     .core_rst_n(core_rst_n),
@@ -564,8 +583,6 @@ module dfe_array_tb;
     reg_wdata = $urandom;
   endtask
 
-  // the fields stay put until reg_ack, as the interface requires, so a port that reloads its
-  // hold registers while a transfer is in flight cannot be told apart from a correct one here
   task automatic raise_request(input logic write, input logic [15:0] address, input logic [31:0] data);
     reg_req = 1'b1;
     reg_write = write;
@@ -769,23 +786,24 @@ module dfe_array_tb;
     window = 256;
     set_traffic_all(TRAFFIC_CHANNEL, 90);
 
-    // margin events on some lanes
+    // margin events on some lanes. With 8 lanes, lanes 9 and 13 have no tile and their
+    // accesses are answered by the top.
     host_write(lane_reg(0, ERR_LIMIT), 32'd6);
     host_write(lane_reg(9, ERR_LIMIT), 32'd10);
-    host_write(lane_reg(15, ERR_LIMIT), 32'd4);
+    host_write(lane_reg(LANES - 1, ERR_LIMIT), 32'd4);
 
     // acquire, then track
     host_write(SEQ_CFG, seq_cfg(300, 2, 6));
     host_expect(SEQ_CFG, seq_cfg(300, 2, 6));
     for (int k = 0; k < LANES; k++)
       host_write(SEQ_CTRL + 16'(k), 32'(SEQ_ACQUIRE));
-    host_expect(SEQ_CTRL + 16'd15, 32'(SEQ_ACQUIRE));
-    host_expect(lane_reg(15, ADAPT_CTRL), adapt_value(1'b1, 6));
+    host_expect(SEQ_CTRL + 16'(LANES - 1), 32'(SEQ_ACQUIRE));
+    host_expect(lane_reg(LANES - 1, ADAPT_CTRL), adapt_value(1'b1, 6));
     wait_cycles(320);
     for (int k = 0; k < LANES; k++)
       host_expect(SEQ_CTRL + 16'(k), 32'(SEQ_TRACK));
     host_expect(lane_reg(0, ADAPT_CTRL), adapt_value(1'b1, 2));
-    host_expect(lane_reg(15, ADAPT_CTRL), adapt_value(1'b1, 2));
+    host_expect(lane_reg(LANES - 1, ADAPT_CTRL), adapt_value(1'b1, 2));
 
     // adapted decisions
     wait_cycles(100);
@@ -817,11 +835,11 @@ module dfe_array_tb;
     // counters under traffic
     for (int k = 0; k < LANES; k++) begin
       host_read(ERR_COUNT + 16'(k), data);
-      if ((k == 0 || k == 9 || k == 15) && data == 0)
+      if ((k == 0 || k == 9 || k == LANES - 1) && data == 0)
         fail($sformatf("ERR_COUNT[%0d] counted no margin events with a limit below the noise", k));
     end
     host_read(lane_reg(4, STATUS), data);
-    host_read(lane_reg(15, STATUS), data);
+    host_read(lane_reg(LANES - 1, STATUS), data);
 
     // table writes meeting updates
     symbol_check = '0;
@@ -1429,6 +1447,32 @@ module dfe_array_tb;
     acked = seen_ps >= 0 && seen_ps < core_fall_ps;
   endtask
 
+  // a read whose address moves to another register in the cycle after the port has taken it,
+  // with core_rst_n asserted a given number of clk cycles later
+  task automatic core_reset_after_move(input logic [15:0] address, input logic [15:0] moved, input int offset,
+                                       output logic [31:0] rdata);
+    fork
+      begin
+        @(negedge reg_clk);
+        raise_request(1'b0, address, '0);
+        @(negedge reg_clk);
+        reg_addr = moved;
+        -> transfer_raised;
+        wait_ack();
+        rdata = reg_rdata;
+        reg_req = 1'b0;
+        scramble_request();
+        wait_ack_low();
+        accesses++;
+      end
+      begin
+        @(transfer_raised);
+        repeat (offset) @(core_tick);
+        core_reset(CORE_RESET_MIN);
+      end
+    join
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] data;
     logic [31:0] value;
@@ -1470,6 +1514,16 @@ module dfe_array_tb;
         fail($sformatf("a read acknowledged before the core reset returned %h", data));
       if (data != 32'h5C && data != ERR_LIMIT_RESET)
         fail($sformatf("a read cut by a core reset returned %h", data));
+    end
+
+    // fields moved after the port has taken the request; the core side performs the read
+    // again after the reset, and it must still be the one taken
+    for (int offset = 0; offset < 4; offset++) begin
+      host_read(ID, data);
+      core_reset_after_move(lane_reg(LANES - 1, ERR_LIMIT), lane_reg(LANES - 1, ACC), offset, data);
+      if (data != ERR_LIMIT_RESET)
+        fail($sformatf("a read of lane %0d ERR_LIMIT returned %h after its address moved to ACC[0]", LANES - 1,
+                       data));
     end
 
     // request just after the reset
