@@ -297,20 +297,51 @@ lane-check-views-selftest: $(LANE_VIEWS)/passed
 
 
 # continuous integration
-# Each step runs even when an earlier one fails, and the last line counts them.
+# The function steps need no layout, so they run beside the flow steps, which run in order.
+# The tile's early sign-off starts once lane-all has passed and takes the placement as lane-all
+# left it (make -o), because a second make that checked the tile's stages would hash them at
+# the same time as the flow and could break their files.
+# Thread and job counts are pinned so that the groups share 15 cores: the function steps 7, the
+# flow 6 and the early run 2. The function steps stay in one group so that the two levels'
+# mutant proofs, up to three of about 12 GB at a time, never overlap, and the whole run stayed
+# under 33 GB.
+# Each step runs even when an earlier one fails and writes its own log, shown whole when the
+# step ends. The last line counts the steps, and a step without a result counts as failed.
 CI_BUILD = build/ci
-CI_STEPS = ci-lane-function ci-array-function lane-all lane-check-selftest ci-lane-early array-place ci-array-early
+CI_LOGS = $(CI_BUILD)/logs
+CI_FUNCTION_STEPS = ci-lane-function ci-array-function ci-array-lanes8 ci-array-lanes8-selftest
+CI_FLOW_STEPS = lane-all lane-check-selftest array-place ci-array-early
+CI_AFTER_LANE_STEPS = ci-lane-early
+CI_STEPS = $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS) $(CI_AFTER_LANE_STEPS)
+CI_FUNCTION_SETTINGS = SIGNOFF_JOBS=7 THREADS=2
+CI_FLOW_SETTINGS = THREADS=6 SIGNOFF_JOBS=6
+CI_AFTER_LANE_SETTINGS = SIGNOFF_JOBS=2 -o $(LANE_BUILD)/3_place.odb -o $(LANE_BUILD)/modes.passed
 SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: ci ci-lane-function ci-array-function ci-lane-early ci-array-early
+.PHONY: ci ci-lane-function ci-array-function ci-lane-early ci-array-early ci-array-lanes8 ci-array-lanes8-selftest
+
+# $(1) steps, $(2) settings
+ci_group = for step in $(1); do \
+    start=$$(date +%s); \
+    if $(MAKE) --no-print-directory $$step $(2) > $(CI_LOGS)/$$step.log 2>&1; then result=passed; else result=FAILED; fi; \
+    { flock 9; echo "$$step $$result" >> $(CI_LOGS)/results; \
+      echo "== $$step $$result in $$(( $$(date +%s) - start )) s"; cat $(CI_LOGS)/$$step.log; } 9> $(CI_LOGS)/lock; \
+done
+
+ci_after_lane = until grep -q '^lane-all ' $(CI_LOGS)/results || test -f $(CI_LOGS)/flow.done; do sleep 5; done; \
+    if grep -q '^lane-all passed$$' $(CI_LOGS)/results; then \
+        $(call ci_group,$(CI_AFTER_LANE_STEPS),$(CI_AFTER_LANE_SETTINGS)); \
+    else { flock 9; echo "== $(CI_AFTER_LANE_STEPS) not run, because lane-all failed"; } 9> $(CI_LOGS)/lock; fi
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
-	done; \
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && touch $(CI_LOGS)/results
+	@{ $(call ci_group,$(CI_FUNCTION_STEPS),$(CI_FUNCTION_SETTINGS)); } & \
+	{ $(call ci_group,$(CI_FLOW_STEPS),$(CI_FLOW_SETTINGS)); touch $(CI_LOGS)/flow.done; } & \
+	{ $(ci_after_lane); } & \
+	wait; \
+	passed=$$(grep -c ' passed$$' $(CI_LOGS)/results); \
+	failed=$$(($(words $(CI_STEPS)) - passed)); \
+	for step in $(CI_STEPS); do grep -q "^$$step passed$$" $(CI_LOGS)/results || echo "== $$step FAILED"; done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -326,10 +357,41 @@ ci-lane-early: lane-place
 ci-array-early: array-place
 	signoff run signoff/dfe_array.toml -j $(SIGNOFF_JOBS) --early $(ARRAY_BUILD)/3_place.def --out $(CI_BUILD)/dfe_array.early
 
+# The array bench at the 800G part's 8 lanes, in its workload run against the model. The bench
+# ends a failed run without an error, so the run passes only on its own verdict, and only if
+# it carried the 400 symbols a cycle of 8 lanes.
+LANES8_BUILD = $(CI_BUILD)/lanes8
+lanes8_files = { echo '+define+DFE_ARRAY_TB_LANES=8'; sed 's|^model/dfe_array_model.sv$$|$(2)|' tb/dfe_array_tb.f; } > $(1)
+
+ci-array-lanes8:
+	@mkdir -p $(LANES8_BUILD)
+	@$(call lanes8_files,$(LANES8_BUILD)/files.f,model/dfe_array_model.sv)
+	@$(call sim_run,$(LANES8_BUILD)/files.f,dfe_array_tb,$(LANES8_BUILD)/sim.log); status=$$?; \
+	    grep -E '^(FIGURE|run |BENCH )' $(LANES8_BUILD)/sim.log || tail -5 $(LANES8_BUILD)/sim.log; \
+	    test $$status -eq 0 && grep -q '^BENCH PASS' $(LANES8_BUILD)/sim.log \
+	    && grep -q '^FIGURE symbols_per_cycle 400$$' $(LANES8_BUILD)/sim.log
+
+# A model that sends lanes 8 to 15 down the chain of 8 tiles has to disagree with the design.
+ci-array-lanes8-selftest:
+	@rm -rf $(LANES8_BUILD)/selftest && mkdir -p $(LANES8_BUILD)/selftest
+	@sed -f tests/cases/lanes8_model_sixteen/sixteen_lanes.sed model/dfe_array_model.sv \
+	    > $(LANES8_BUILD)/selftest/dfe_array_model.sv
+	@$(call lanes8_files,$(LANES8_BUILD)/selftest/files.f,$(LANES8_BUILD)/selftest/dfe_array_model.sv)
+	@$(call sim_run,$(LANES8_BUILD)/selftest/files.f,dfe_array_tb,$(LANES8_BUILD)/selftest/sim.log); \
+	    ! grep -q '^BENCH PASS' $(LANES8_BUILD)/selftest/sim.log
+	@grep -E '^BENCH FAIL' $(LANES8_BUILD)/selftest/sim.log
+	@while read -r line; do grep -q -F -e "$$line" $(LANES8_BUILD)/selftest/sim.log \
+	    || { echo "$(LANES8_BUILD)/selftest/sim.log lacks '$$line'"; exit 1; }; done \
+	    < tests/cases/lanes8_model_sixteen/expected.txt
+	@echo "lanes8: the bench refused the model with 16 lanes"
+
 -include $(wildcard flow/array/*.mk)
 
 # the project's own sign-off scripts
 -include scripts/checks.mk
+
+# the hand-off set for chip integration
+-include flow/handoff/handoff.mk
 
 # hand-off views of both levels
 .PHONY: views signoff

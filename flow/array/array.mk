@@ -168,12 +168,18 @@ $(ARRAY_BUILD)/6_final.gds: $(ARRAY_BUILD)/6_gds.sha
 	    -rd out=$@ > $(ARRAY_LOGS)/6_gds.log 2>&1 || { tail -3 $(ARRAY_LOGS)/6_gds.log; exit 1; }
 	@tail -1 $(ARRAY_LOGS)/6_gds.log
 
-# picture of the south end
+# pictures of the south end and of the whole column
 $(ARRAY_BUILD)/picture.sha: $(ARRAY_BUILD)/6_final.odb FORCE
 	$(call hash_inputs,$(ARRAY_BUILD)/6_final.def $(LANE_LEF) flow/array/picture.tcl,openroad -version)
 
 doc/images/dfe_array.png: $(ARRAY_BUILD)/picture.sha
 	@mkdir -p $(@D)
-	$(array_env) PICTURE_DEF=$(ARRAY_BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=360 QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_splash flow/array/picture.tcl > $(ARRAY_LOGS)/picture.log 2>&1 \
+	$(array_env) PICTURE_DEF=$(ARRAY_BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_AREA=south PICTURE_WIDTH=360 \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/array/picture.tcl > $(ARRAY_LOGS)/picture.log 2>&1 \
 	    || { tail -3 $(ARRAY_LOGS)/picture.log; exit 1; }
+
+doc/images/dfe_array_column.png: $(ARRAY_BUILD)/picture.sha
+	@mkdir -p $(@D)
+	$(array_env) PICTURE_DEF=$(ARRAY_BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_AREA=column PICTURE_WIDTH=28 \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/array/picture.tcl > $(ARRAY_LOGS)/picture_column.log 2>&1 \
+	    || { tail -3 $(ARRAY_LOGS)/picture_column.log; exit 1; }
