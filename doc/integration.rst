@@ -2,81 +2,317 @@ Egeria-DFE integration notes
 ============================
 
 ``dfe_array`` is delivered as a hardened top with 16 instances of the hardened lane tile
-``dfe_lane``. The FFE abuts the west edge and the FEC sits beyond the east edge. This manual
-lists what chip integration receives and what it must provide. Ports and registers are in the
-interface manual (Egeria-DFE interface), sizes and budgets in the specification.
+``dfe_lane`` in a column, lane 0 at the south end above a strip that holds the top's own logic.
+The FFE abuts the west edge and the FEC sits beyond the east edge. Ports and registers are given
+in the interface manual (Egeria-DFE interface), and sizes and budgets in the specification. The
+figures below come from the runs of the run table (Runs), lane 004 for the tile and array 003
+for the top, both with a passing sign-off run, and from the hand-off check on those two layouts.
 
-Hand-off views
---------------
+Hand-off set
+------------
 
-``make views`` builds every view from a clean checkout, and ``make signoff`` also runs the
-sign-off command on both levels and the project's own checks.
+``make handoff`` builds both levels through the existing targets, collects the set into
+``build/handoff/`` and reads it back against sign-off. It needs the sign-off runs of both levels
+on the same files, which it finds by the hashes in their reports. ``MANIFEST.txt`` holds the SHA-256 of
+every file, the commit of the checkout and whether the checkout was clean. The set is never
+committed.
+
+=============================  =================================================================
+file                           content
+=============================  =================================================================
+``dfe_lane.lef``               abstract, pins and obstructions on M1 to M6
+``dfe_lane.gds``               layout
+``dfe_lane.v``                 routed netlist with the 16 scan chains
+``dfe_lane_CORNER.lib``        timing views at SS, TT and FF, with the tile's clock latency in
+                               the arcs (every Liberty file that the views stage writes is taken)
+``dfe_lane_CORNER.spef``       parasitics of the routed tile at SS, TT and FF
+``dfe_lane_MODE_CORNER.sdc``   constraints of the tile for ``func`` and ``shift`` at each corner
+``dfe_array.gds``              layout of the top, the tiles' GDS merged
+``dfe_array.v``                routed netlist of the top, tiles as instances of ``dfe_lane``
+``dfe_array_CORNER.spef``      parasitics of the top's own wiring at SS, TT and FF
+``dfe_array_MODE_CORNER.sdc``  constraints of the top for ``func`` and ``shift`` at each corner
+=============================  =================================================================
+
+Each SDC is the project's constraint file of its level and mode, run on the final layout with
+sign-off's extraction at one corner and written with every value resolved. Port budgets and
+exceptions keep their comments, and the file needs no helper, flow variable or installed path.
+Times are in ps and loads in fF. The clocks are propagated and the analysis is on-chip
+variation. In ``func`` the scan enable is held low by case analysis, in ``shift`` high. A file
+serves its own corner only, because the port budgets count from the register nearest the mean
+clock arrival, which moves with the corner. Each file names its reference registers and mean
+arrivals in its header.
+
+The kit's clock gates (``ICGx1_ASAP7_75t_L``) carry a ``when`` condition on their clock arcs.
+An OpenSTA-based timer then passes no clock through a gate whose ``SE`` is held high, so in
+``shift`` the registers behind those gates (35 in the top, 30 in each tile) are left
+untimed. Sign-off and the hand-off check read the sequential Liberty with that condition
+removed from the gates' ``CLK`` to ``GCLK`` arcs, and integration must do the same in such a
+timer.
+
+Checks of the views
+-------------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 40 16 26
 
    * - view
-     - file
-     - note
-   * - tile abstract
-     - ``build/dfe_lane/views/dfe_lane.lef``
-     - pins and obstructions, M1 to M6
-   * - tile layout
-     - ``build/dfe_lane/6_final.gds``
-     -
+     - check
+     - run
+     - result
+   * - tile LEF
+     - views check of ``make lane-views``, which finds every south chain and scan pin under its
+       north partner on one layer
+     - lane 004
+     - 113 pairs, passed
+   * - tile LEF against the GDS
+     - sign-off's macros check at the top (the LEF as the top was laid out with it), and LVS of
+       the merged GDS
+     - array 003 sign-off
+     - 0 differences, LVS 7 of 7 passed
+   * - tile GDS
+     - sign-off DRC and LVS
+     - lane 004 sign-off
+     - passed, 0 shorts, 0 of 26,980 nets open
    * - tile netlist
-     - ``build/dfe_lane/6_final.v``
-     - with scan chains
-   * - tile timing
-     - ``build/dfe_lane/views/dfe_lane_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - no derates, clock latency in the arcs
-   * - tile parasitics
-     - ``build/dfe_lane/6_final_ss.spef``, ``_tt.spef``, ``_ff.spef``
-     -
-   * - top layout
-     - ``build/dfe_array/6_final.gds``
-     -
-   * - top netlist
-     - ``build/dfe_array/6_final.v``
-     -
-   * - constraints
-     - ``constraints/dfe_lane_func.sdc``, ``dfe_lane_shift.sdc``, ``dfe_array_func.sdc``, ``dfe_array_shift.sdc``
-     - by level and mode
+     - sign-off equivalence with the synthesized netlist and with the RTL
+     - lane 004 sign-off
+     - 3,668 of 3,668 registers proved against the synthesized netlist
+   * - tile netlist, scan
+     - chains traced and shifted (scan shift script)
+     - lane 004
+     - 16 chains of 229 and 230 flops
+   * - tile Liberty
+     - views check, which finds setup and hold arcs on all 16 scan inputs and the
+       clock-to-output ordered by corner
+     - lane 004
+     - passed
+   * - tile Liberty against flat timing
+     - model against flat timing script
+     - to follow
+     - to follow
+   * - constraints, both levels
+     - read back with the set's netlist and views in a clean timer, against sign-off's worst
+       slacks
+     - hand-off check
+     - 24 of 24 worst slacks within 1 ps of sign-off's (all within 0.001 ps), no unmatched name
+   * - parasitics, both levels
+     - read back as above, against sign-off's extraction
+     - hand-off check
+     - not equal, see below
+   * - top GDS and netlist
+     - sign-off DRC, LVS and equivalence
+     - array 003 sign-off
+     - passed
 
-The tile's timing views carry no on-chip-variation derates. A parent that times the tile
-through them applies its own 5% early and late derates to the tile instances, as
-``dfe_array``'s constraints do, so that setup and hold see the same scaling as flat timing.
+The views check reads a clock-to-output of 273.2, 196.2 and 152.5 ps and a clock latency of
+151.1, 110.6 and 89.1 ps at SS, TT and FF (lane 004 views). The comparison of the tile's views
+with flat timing of the array is being reworked, and its figure will be entered here.
 
-Instantiation
--------------
+The set's parasitics are the flow's own extraction, and they do not agree with sign-off's.
+Sign-off extracts the top's 160 nm M7 clock trunk and the strip's arm with about 3 times the
+resistance and 0.6 times the capacitance (1.92 against 0.61 kohm on each trunk arm), which puts
+the mean ``clk`` arrival at the top's registers 49 ps later at SS (510.6 against 461.2 ps). The
+resolved constraints carry sign-off's arrivals, so with the set's parasitics the reset bounds
+read looser than they are. Worst slacks read back with the set's parasitics, against sign-off
+(hand-off check):
 
-``LANES`` is the only parameter of ``dfe_array`` (16 in this part, 8 in the 800G part). The
-tile never knows its lane index, so the same tile serves both parts. Lane 0 is at the south
-end, and the top's own logic sits in a strip below it.
+===========  ======  ================  ================  ================
+level        mode    SS setup, hold    TT setup, hold    FF setup, hold
+===========  ======  ================  ================  ================
+dfe_lane     func    -5.5, -0.7 ps     -2.4, -0.2 ps     -2.6, -0.6 ps
+dfe_lane     shift   -1.3, -0.7 ps     -1.4, -0.2 ps     -2.6, -0.6 ps
+dfe_array    func    -10.5, +0.9 ps    +61.0, +1.3 ps    +38.6, +0.9 ps
+dfe_array    shift   -1.8, +0.9 ps     +0.4, +1.3 ps     +0.8, +0.9 ps
+===========  ======  ================  ================  ================
 
-Clocks and resets
------------------
+Tile pins
+---------
 
-``clk`` enters at the middle of the west edge and ``reg_clk`` on the south edge. The two are
-asynchronous; every crossing between them is inside the top. In scan shift both clock pins are
-driven from one tester clock at 10 ns, with ``scan_en`` high.
+The tile is 61.884 x 123.66 um. Positions are the lower left corner of each pin's shape in the
+abstract. The chain pins on the south and north edges stand at the same x offsets on M5, so a
+tile's north pins meet the next tile's south pins straight across the channel. The south
+edge holds the inputs of the requests, the frame pulse, the reset and the scan enable and the
+outputs of the responses and reports, and the north edge holds their partners.
 
-``core_rst_n`` and ``reg_rst_n`` may be asserted and released at any time, each for at least
-its minimum length (8 ``clk`` cycles and 4 ``reg_clk`` cycles), with both clocks running.
-The register port answers nothing until the core side and the whole chain are out of reset.
+======================  =============  =====  =====================================================
+pins                    edge           layer  position
+======================  =============  =====  =====================================================
+``ffe_data[8*i+b]``     west           M4     51 slots of 2.346 um from y = 2.0 um, sample i in
+                                              slot i below sample 25 and in slot i + 1 from it on
+                                              (slot 25 is the clock's), ``ffe_data[0]`` at
+                                              y = 2.112 um, ``ffe_data[399]`` at 121.488 um
+``fec_data[2*i+d]``     east           M4     in the rows of ``ffe_data[8*i+3+d]``,
+                                              ``fec_data[0]`` at y = 3.024 um
+``clk``                 west           M4     y = 61.824 um
+``ffe_valid``           west           M4     y = 62.4 um
+``fec_valid``           east           M4     y = 62.4 um
+``scan_in[i]``          south          M5     one over each chain's strip of flops, from
+                                              x = 2.016 um (chain 0) to 59.856 um (chain 15)
+``scan_out[i]``         north          M5     at the x of ``scan_in[i]``
+chain pins              south, north   M5     97 pairs (``req_*``, ``frame_*``, ``rsp_*``,
+                                              ``rpt_*``, ``rst_*``, ``scan_en_*``) in a column
+                                              from x = 21.648 to 43.296 um, every fourth M5
+                                              track (0.192 um) apart from the tracks beside the
+                                              M5 straps
+``VDD``, ``VSS``        over the tile  M6     straps 0.288 um wide at a 5.4 um pitch
+======================  =============  =====  =====================================================
 
-Power
------
+Every pin stays 2 um clear of the corners, and within 0.5 um of each edge the tile's own wires
+run only on that edge's pin layer, straight into the pin.
 
-The top has M8 and M9 straps over the whole die for VDD and VSS, which reach the tiles' M6
-straps and the strip's rails. Signals stay on M1 to M7. The static IR-drop limit is shared as
-1% in the tile and 2% at the top.
+At the top the tiles stand at x = 12.096 um and y = 41.04 + 129.6 k um for lane k, and the
+top's west and east pins repeat the tile's offsets at the lane pitch. ``ffe_data[400*k+j]``
+lies at the tile's ``ffe_data[j]`` offset plus 41.04 + 129.6 k um, on M4 at x = 0
+(``ffe_data[0]`` at y = 43.164 um, ``ffe_data[400]`` at 172.764 um), and ``fec_data`` likewise
+on M4 at the east edge, x = 82.026 um. ``clk`` enters on M6 at the middle of the west edge
+(y = 1052.368 um). ``reg_clk``, the resets, ``scan_en``, the register port and ``scan_in`` are
+on M5 on the south edge, ``scan_out`` on M5 on the north edge. The die is 82.026 x 2114.64 um.
+
+Clocks and the neighbours' window
+---------------------------------
+
+``clk`` and ``reg_clk`` are asynchronous, and every crossing between them is inside the top.
+In ``shift`` both clock pins are driven from one tester clock at 10 ns with ``scan_en`` high.
+Every port budget counts from the mean arrival of its clock at the top's own registers, taken
+at one reference register at each corner (array 003 sign-off).
+
+=========  ===========  ===========  ===========  ===========================================
+clock      SS           TT           FF           reference register
+=========  ===========  ===========  ===========  ===========================================
+clk        510.6 ps     416.8 ps     366.9 ps     ``count`` flops of ``g_error_counter[3]``
+                                                  (SS) and ``[6]`` (TT, FF)
+reg_clk    215.0 ps     156.1 ps     123.1 ps     ``u_register_port.hold_addr[9]``
+=========  ===========  ===========  ===========  ===========================================
+
+The FFE must present ``ffe_*`` between 0 and 375 ps after the ``clk`` edge at that reference,
+and the FEC must take ``fec_*`` with 420 ps of setup before the next edge and no hold after it,
+with 30 ps setup and 8 ps hold uncertainty and 5% derates on top. The slacks at the array's
+pins give the window in which the neighbours' register clocks may land around the reference,
+provided their own sides use their budgets exactly (array 003 sign-off).
+
+=========================  ================  ==============  ==============  ==============
+neighbour                  limit             SS              TT              FF
+=========================  ================  ==============  ==============  ==============
+FFE clock, earlier         west input hold   67.2 ps         44.8 ps         29.8 ps
+FFE clock, later           west input setup  228.2 ps        310.8 ps        353.7 ps
+FEC clock, earlier         east output       242.5 ps        329.0 ps        378.5 ps
+                           setup
+FEC clock, later           east output hold  84.9 ps         48.7 ps         27.0 ps
+=========================  ================  ==============  ==============  ==============
+
+The binding figures are at FF, where the FFE's clock may be at most 29.8 ps early and the
+FEC's at most 27.0 ps late. The top's clock tree meets the specification's limits. Its
+insertion is 512.8 ps late-derated at SS against the 595 ps cap and its skew 51.4 ps over all
+59,690 ``clk`` flops against 100 ps, with the tiles' ``clk`` pins at 317.5 to 320.5 ps, each
+tile's insertion at 162.0 ps and its port registers within 4.8 ps of their mean (clock
+insertion script, array 003, on the flow's extraction). At sign-off the tile's port registers
+sit within 7.1 ps of their mean (lane 004).
+
+Resets
+------
+
+Both resets are asynchronous at the pins and pass two synchronizer stages in their own domain.
+Either may be asserted and released at any time, in either order, but both clocks must run
+while it is low. Sign-off bounds each reset pin to the first synchronizer stage within one
+period of its domain, outside delay included, with no hold check.
+
+==============  ==========================  ======================================================
+reset           minimum length              effect and order
+==============  ==========================  ======================================================
+``core_rst_n``  8 ``clk`` cycles            clears the top's ``clk`` side two cycles after the
+                                            pin, and tile k's ``rst_in_n`` follows k + 1 cycles
+                                            after the top (each tile needs it low for 4 cycles)
+``reg_rst_n``   4 ``reg_clk`` cycles        clears the ``reg_clk`` side of the register port two
+                                            cycles after the pin, with ``reg_ack`` and
+                                            ``reg_rdata`` at 0
+==============  ==========================  ======================================================
+
+After ``core_rst_n`` rises, the top leaves reset two ``clk`` cycles later, tile 15 sixteen
+cycles after the top, and the chain is ready ``LANES + 4`` cycles (20) after the top. The
+register port raises no ``reg_ack`` before then, so a request raised earlier waits.
 
 Scan
 ----
 
-There are 16 scan chains from ``scan_in[i]`` on the south edge to ``scan_out[i]`` on the north
-edge. Each starts with the strip's ``reg_clk`` flops, passes a lockup latch, the strip's
-``clk`` flops and then lane 0 to lane 15. Chains are stitched by location in the layout, so
-their order is given by the final netlist, not by the RTL. The scan flops of ASAP7 have only an
-inverted output, so each chain inverts at every stage.
+There are 16 chains, from ``scan_in[i]`` on the top's south edge to ``scan_out[i]`` on its
+north edge. Chain i passes the strip's ``reg_clk`` flops, the lockup latch ``scan_lockup_i``
+(a ``DLLx1_ASAP7_75t_L``), the strip's ``clk`` flops, and then chain i of lane 0 to lane 15,
+entering each tile at its ``scan_in[i]`` and leaving at its ``scan_out[i]``. The chains were
+stitched by location in the layout, so only the routed netlists give their order. ASAP7's scan
+flops have only an inverted output, so every stage inverts, and the last column says whether
+``scan_out[i]`` carries the complement of the bit that entered. The lengths are counted from
+the set's netlists with the scan chain script.
+
+=====  ============  ============  ==========  ============  ===============  ================
+chain  strip         strip         per tile    array flops   tile inverts     array inverts
+       ``reg_clk``   ``clk``
+=====  ============  ============  ==========  ============  ===============  ================
+0      6             63            229         3,733         yes              yes
+1      6             63            229         3,733         yes              yes
+2      5             62            229         3,731         yes              yes
+3      6             63            230         3,749         no               yes
+4      5             63            229         3,732         yes              no
+5      6             62            229         3,732         yes              no
+6      5             63            229         3,732         yes              no
+7      7             62            230         3,749         no               yes
+8      5             63            229         3,732         yes              no
+9      5             63            229         3,732         yes              no
+10     6             62            229         3,732         yes              no
+11     5             63            230         3,748         no               no
+12     6             63            229         3,733         yes              yes
+13     5             62            229         3,731         yes              yes
+14     6             63            229         3,733         yes              yes
+15     5             62            230         3,747         no               yes
+=====  ============  ============  ==========  ============  ===============  ================
+
+The tile holds 3,668 scan flops and the array 59,779, each chain also holding one lockup latch.
+At the 10 ns shift clock the longest chain loads in 37.49 us.
+
+Power
+-----
+
+The top has M8 and M9 straps over the whole die for VDD and VSS (1.6 um wide, 21.6 um pitch),
+which reach the tiles' M6 straps and the strip's rails. Signals stay on M1 to M7. Power on the
+workload is taken at TT in ``func``, from activity of a run without cell delays, so glitch
+power is left out.
+
+=================================  ==============  ==============  =====================
+figure                             tile            array           run
+=================================  ==============  ==============  =====================
+power on the workload              19.04 mW        314.1 mW        lane 004, array 003
+top's own logic                                    9.55 mW         array 003
+clock power, tile or top's logic   2.24 mW         2.04 mW         lane 004, array 003
+leakage, tile or top's logic       0.03 mW         0.03 mW         lane 004, array 003
+static IR drop, worst rail         0.41%           1.69% (VSS)     lane 004, array 003
+static IR drop, VDD, summed        2.06%                           IR-drop sum script
+=================================  ==============  ==============  =====================
+
+The array's figure counts each of the 16 tiles with its own run's 19.04 mW. The summed drop of
+tile and top stays under the 3% per rail of the specification.
+
+The 8-lane part
+---------------
+
+``LANES`` is the only parameter of ``dfe_array`` (16 here, 8 in the 800G part). The tile never
+knows its lane index, so the 800G part takes the whole tile from this set unchanged: its LEF,
+GDS, netlist, Liberty views, parasitics and constraints. It must build its own top: synthesis
+and layout with ``LANES`` = 8, a die of 41.04 + 8 x 129.6 = 1077.84 um height with the same
+width, its own balanced clock trunk to 8 tiles and the strip, its own sign-off run, and its own
+resolved constraints and neighbours' window, since the port budgets count from the mean arrival
+of its own tree. Its chains run through 8 tiles, about 1,900 flops each, and its ``ID`` register
+reads 8 in its ``LANES`` field. None of the top's files in this set serve it.
+
+Open items
+----------
+
+The sign-off runs of both levels pass. One item stands in the pending list. The comparison of
+the tile's views with flat timing of the array fails, 65.1 ps worst against a limit of 10 ps
+(the hold of ``scan_out`` in tile 15 at SS, where the views are 65 ps pessimistic), because
+flat timing and the views count the port budgets from references 15 ps apart at FF and the
+views' arcs differ from flat timing by 6 ps or more on the west inputs. Flat timing itself
+passes, with setup +35.1 ps at SS and hold +4.3 ps at FF (array 003).
+
+The set's parasitics disagree with sign-off's extraction on the top's clock trunk, as given
+above. Until the flow's extraction agrees, the top's slacks in this set are those read with
+sign-off's extraction.

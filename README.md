@@ -9,12 +9,14 @@ LMS. It is built on ASAP7 at 1.0625 GHz as one hardened lane tile (`dfe_lane`) p
 in a column by the top level (`dfe_array`), which adds a register port, adaptation sequencers
 and error counters.
 
-<img src="doc/images/dfe_lane.png" width="160" alt="routed dfe_lane tile"> <img src="doc/images/dfe_array.png" width="360" alt="routed dfe_array top">
+<img src="doc/images/dfe_lane.png" width="160" alt="routed dfe_lane tile"> <img src="doc/images/dfe_array.png" width="360" alt="south end of the routed dfe_array top"> <img src="doc/images/dfe_array_column.png" width="28" alt="whole column of the routed dfe_array top">
 
 The routed lane tile (lane run 004): input registers and slicers on the west, the selection
-tree in the middle, decisions on the east, chain pins on the south and north edges. The routed
-top (array run 003): the 16 tiles in a column, the strip of the top's own logic at the south
-end, and the clock trunk in the west margin.
+tree in the middle, decisions on the east, chain pins on the south and north edges. The south
+end of the routed top (array run 003): the strip of the top's own logic, tiles 0 and 1 above it,
+and the clock trunk in the west margin. The narrow picture beside it shows the whole top from
+the same run, with the 16 tiles in a column above the strip. The pictures are drawn from the
+routed layouts by `make lane-picture` and `make array-picture`.
 
 **Status: both levels pass their whole sign-off runs (SIGNOFF PASS), and the project's own scripts pass except the comparison of the tile views with flat timing.** The RTL is frozen at commit 2ae72f3 (specification, RTL freeze).
 Every open item stands in [signoff/pending](signoff/pending) with its figure.
@@ -32,7 +34,7 @@ Every open item stands in [signoff/pending](signoff/pending) with its figure.
 | tile port registers | within 25 ps of their mean | 7.1 ps (sign-off), 4.8 ps off the mean (script) | lane 004, adaca3d |
 | block insertion and skew | at most 595 ps, skew within 100 ps | 512.8 ps late-derated at SS, skew 51.4 ps (the project's clock insertion script) | array 003, 4b104dd |
 | tile size | about 24,000 cells, 2:1 outline at 52% | 25,646 cells routed, 61.884 x 123.66 um, 52.1% | lane 004, adaca3d |
-| top's own logic | about 11,000 cells | 5,325 after synthesis, 22,811 placed with port buffers and hold cells | array 003, 4b104dd |
+| top's own logic | about 5,500 cells after synthesis (first estimate 11,000) | 5,537 after synthesis, 22,811 routed with port buffers and hold cells | array 003, 4b104dd |
 | SLVT share | at most 32% of cells | 0% in the tile, 0.25% in the top (the trunk) | array 003, 4b104dd |
 | layers | tile M1 to M6; top M1 to M7, M8 and M9 for power | tile signals on M2 to M6; top signals on M2 to M7 | lane 004, array 003 |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.41%, top 1.69%, sum 2.06% (VDD, the project's IR-drop sum script) | lane 004, array 003 |
@@ -58,6 +60,7 @@ wanted; every result is rebuilt from committed files.
 | `make checks` | the project's own scripts: tile utilization, SLVT share, clock insertion, flat timing, model against flat timing, IR-drop sum, scan shift, four-state simulation |
 | `make checks-selftest` | each of those scripts run on a bad input, which it must refuse |
 | `make signoff` | every level from the committed files to GDS, the sign-off command on each level, then `make checks` |
+| `make handoff` | the set for chip integration in `build/handoff/` (views, layouts, netlists, parasitics and resolved constraints of both levels, with a manifest), read back against sign-off's slacks (`make handoff-check-selftest` shows the check refusing bad constraints) |
 | `make ci` | the CI steps: bench, coverage and mutants of both levels, the tile's flow with its checks and equivalence, the top through placement, early sign-off of both levels |
 | `signoff run signoff/dfe_lane.toml` | the tile's whole sign-off run (about 30 minutes) |
 | `signoff run signoff/dfe_array.toml` | the top's whole sign-off run (about an hour) |
