@@ -78,7 +78,7 @@ First review
      - Views with derates, derated again at the top, are 18 ps pessimistic; without, the top misses the tile's internal derate.
      - Views written one corner a session, without driving cells; see S1 for the derates.
      - The project's flat-versus-model comparison of every tile boundary path.
-     - Fails: worst difference 65.1 ps against 10 (array run 003); still open, listed as ``model_vs_flat``.
+     - Passes: worst difference 2.7 ps over 92,160 pin slacks (closure's sign-off run, array run 004). It failed at 65.1 ps in array run 003, before both analyses took one port-budget reference and the views their derates.
 
 Second review
 -------------
@@ -96,9 +96,9 @@ Second review
    * - S1
      - high
      - One late-derated model per corner overstates hold slack on every chain hop by at least 20 ps; early values would make setup optimistic.
-     - Views are written without derates, and the top derates the tile instances by 5% early and late like any cell, so both checks see the same arc scaling as flat timing.
+     - Views are written with the tile's derates in force, which the writer applies to the setup and hold arcs alone, and the top derates the tile instances by 5% early and late like any cell, which scales the arcs to the outputs.
      - The project's flat-versus-model comparison of every tile boundary path, setup and hold, in both modes.
-     - Fails as for R10; flat timing itself passes (hold +4.3 ps at FF). Still open, listed as ``model_vs_flat``.
+     - Passes as for R10. Flat timing passes on the flow's extraction (hold +3.8 ps at FF) and misses hold by 10.3 ps on sign-off's (probe, listed as ``flat_timing_signoff_extraction``).
    * - S2
      - high
      - A sequencer write queued behind others lands after a later, acknowledged host write to the same lane.
@@ -116,12 +116,16 @@ Second review
      - Views written in functional mode have no arcs on ``scan_in``, so tile-to-tile scan links go unchecked in shift mode.
      - Views written with ``scan_en`` free, so both functional and scan arcs exist; every ``scan_in`` must have setup and hold arcs.
      - Check of the views for arcs on every ``scan_in``; flat comparison in both modes.
-     - The views check passes (16 scan inputs with setup and hold at each corner); the flat comparison fails as for R10.
+     - The views check passes (16 scan inputs with setup and hold at each corner), and the flat comparison passes in both modes as for R10.
 
 Surviving mutants
 -----------------
 
-The sign-off mutant check passes at both levels with the survivors below. Each survivor was
+The sign-off mutant check passes at both levels with the survivors below (closure's sign-off
+run: tile 30 of 30 and 18 of 20, array 27 of 30 and 19 of 20). The command's proof step, which
+replaces a survivor that changes no output under any inputs, did not try the array's
+survivors: run alone at 4 jobs it flattened the array (16.4 GB) and then declined the proof as
+too large, and in the closure's run it was killed by memory. Each survivor was
 built as a copy of the RTL with its single change and simulated beside the unmutated RTL on the
 same stimulus, with every output compared in every cycle, valid or not, from the end of the
 first reset. The tile was driven for 200,000 to 1,000,000 cycles a run with resets of 4 to 12

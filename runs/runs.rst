@@ -13,4 +13,6 @@ array 001   dfe_array  placement   +82.2      0          +36.9 (SS)  n/a       n
 array 002   dfe_array  routed      +79.0      0          +6.9 (FF)   0         48    20,046 cells, 1,532 hold cells
 lane 004    dfe_lane   routed      +40.9      0          +8.5 (FF)   0         0     3,741 um2, 25,646 cells, 52.1% of the core
 array 003   dfe_array  routed      +75.2      0          +4.3 (FF)   0         0     22,811 cells
+lane 005    dfe_lane   routed      +40.9      0          +8.5 (FF)   0         0     as lane 004; views written with derates, ECO passed through
+array 004   dfe_array  routed      +56.9      0          +5.9 (FF)   0         0     21,028 cells, 3,812 hold cells
 ==========  =========  ==========  =========  =========  ==========  ========  ====  ============================================

@@ -1,7 +1,7 @@
 name,figure,value
 dfe_array,bench_latency_cycles,6
 dfe_array,bench_symbols_per_cycle,800
-dfe_array,cell_area_um2,2210.97
+dfe_array,cell_area_um2,2087.51
 dfe_array,core_area_um2,173411
 dfe_array,die_area_um2,173455
 dfe_array,excepted_endpoints,254
