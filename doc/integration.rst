@@ -5,8 +5,9 @@ Egeria-DFE integration notes
 ``dfe_lane`` in a column, lane 0 at the south end above a strip that holds the top's own logic.
 The FFE abuts the west edge and the FEC sits beyond the east edge. Ports and registers are given
 in the interface manual (Egeria-DFE interface), and sizes and budgets in the specification. The
-figures below come from the runs of the run table (Runs), lane 004 for the tile and array 003
-for the top, both with a passing sign-off run, and from the hand-off check on those two layouts.
+figures below come from the closure's sign-off run (Runs, closure sign-off run and release 1.0),
+lane run 005 for the tile and array run 004 for the top, and from the hand-off check on those
+two layouts, unless a table names an earlier run. Neither level is signed off (see Open items).
 
 Hand-off set
 ------------
@@ -63,34 +64,35 @@ Checks of the views
    * - tile LEF
      - views check of ``make lane-views``, which finds every south chain and scan pin under its
        north partner on one layer
-     - lane 004
+     - lane 005
      - 113 pairs, passed
    * - tile LEF against the GDS
      - sign-off's macros check at the top (the LEF as the top was laid out with it), and LVS of
        the merged GDS
-     - array 003 sign-off
+     - array 004 sign-off
      - 0 differences, LVS 7 of 7 passed
    * - tile GDS
      - sign-off DRC and LVS
-     - lane 004 sign-off
+     - lane 005 sign-off
      - passed, 0 shorts, 0 of 26,980 nets open
    * - tile netlist
      - sign-off equivalence with the synthesized netlist and with the RTL
-     - lane 004 sign-off
+     - lane 005 sign-off
      - 3,668 of 3,668 registers proved against the synthesized netlist
    * - tile netlist, scan
      - chains traced and shifted (scan shift script)
-     - lane 004
+     - lane 005
      - 16 chains of 229 and 230 flops
    * - tile Liberty
      - views check, which finds setup and hold arcs on all 16 scan inputs and the
        clock-to-output ordered by corner
-     - lane 004
+     - lane 005
      - passed
    * - tile Liberty against flat timing
-     - model against flat timing script
-     - to follow
-     - to follow
+     - model against flat timing script, every tile pin's setup and hold slack in both modes at
+       SS and FF, from one port-budget reference
+     - closure's sign-off run
+     - worst difference 2.7 ps over 92,160 slacks, limit 10 ps
    * - constraints, both levels
      - read back with the set's netlist and views in a clean timer, against sign-off's worst
        slacks
@@ -102,12 +104,14 @@ Checks of the views
      - not equal, see below
    * - top GDS and netlist
      - sign-off DRC, LVS and equivalence
-     - array 003 sign-off
+     - array 004 sign-off
      - passed
 
 The views check reads a clock-to-output of 273.2, 196.2 and 152.5 ps and a clock latency of
-151.1, 110.6 and 89.1 ps at SS, TT and FF (lane 004 views). The comparison of the tile's views
-with flat timing of the array is being reworked, and its figure will be entered here.
+151.1, 110.6 and 89.1 ps at SS, TT and FF (lane 005 views). The views are written with the
+tile's derates in force, which the writer applies to the setup and hold arcs alone, and the top
+derates the tile instances like any cell, which scales the arcs to the outputs (specification,
+Timing views of the tile).
 
 The set's parasitics are the flow's own extraction, and they do not agree with sign-off's.
 Sign-off extracts the top's 160 nm M7 clock trunk and the strip's arm with about 3 times the
@@ -175,21 +179,24 @@ Clocks and the neighbours' window
 ``clk`` and ``reg_clk`` are asynchronous, and every crossing between them is inside the top.
 In ``shift`` both clock pins are driven from one tester clock at 10 ns with ``scan_en`` high.
 Every port budget counts from the mean arrival of its clock at the top's own registers, taken
-at one reference register at each corner (array 003 sign-off).
+at one reference register at each corner (array 004 sign-off).
 
 =========  ===========  ===========  ===========  ===========================================
 clock      SS           TT           FF           reference register
 =========  ===========  ===========  ===========  ===========================================
-clk        510.6 ps     416.8 ps     366.9 ps     ``count`` flops of ``g_error_counter[3]``
-                                                  (SS) and ``[6]`` (TT, FF)
-reg_clk    215.0 ps     156.1 ps     123.1 ps     ``u_register_port.hold_addr[9]``
+clk        497.9 ps     411.1 ps     365.2 ps     ``count`` flops of ``g_error_counter[11]``
+                                                  (SS, FF) and ``[4]`` (TT)
+reg_clk    234.9 ps     171.3 ps     135.4 ps     ``hold_addr`` and ``hold_wdata`` flops of
+                                                  ``u_register_port``
 =========  ===========  ===========  ===========  ===========================================
 
 The FFE must present ``ffe_*`` between 0 and 375 ps after the ``clk`` edge at that reference,
 and the FEC must take ``fec_*`` with 420 ps of setup before the next edge and no hold after it,
 with 30 ps setup and 8 ps hold uncertainty and 5% derates on top. The slacks at the array's
 pins give the window in which the neighbours' register clocks may land around the reference,
-provided their own sides use their budgets exactly (array 003 sign-off).
+provided their own sides use their budgets exactly. The table was measured on array run 003
+and not again on array run 004, whose reference comes 12.7 ps earlier at SS (510.6 against
+497.9 ps) and 1.7 ps earlier at FF on sign-off's extraction.
 
 =========================  ================  ==============  ==============  ==============
 neighbour                  limit             SS              TT              FF
@@ -202,12 +209,12 @@ FEC clock, later           east output hold  84.9 ps         48.7 ps         27.
 =========================  ================  ==============  ==============  ==============
 
 The binding figures are at FF, where the FFE's clock may be at most 29.8 ps early and the
-FEC's at most 27.0 ps late. The top's clock tree meets the specification's limits. Its
-insertion is 512.8 ps late-derated at SS against the 595 ps cap and its skew 51.4 ps over all
-59,690 ``clk`` flops against 100 ps, with the tiles' ``clk`` pins at 317.5 to 320.5 ps, each
-tile's insertion at 162.0 ps and its port registers within 4.8 ps of their mean (clock
-insertion script, array 003, on the flow's extraction). At sign-off the tile's port registers
-sit within 7.1 ps of their mean (lane 004).
+FEC's at most 27.0 ps late (array run 003). The top's clock tree meets the specification's
+limits. Its insertion is 483.0 ps late-derated at SS against the 595 ps cap and its skew 30.1 ps
+over all 59,690 ``clk`` flops against 100 ps, with each tile's insertion at 162.0 ps and its port
+registers within 4.8 ps of their mean (clock insertion script, array run 004, on the flow's
+extraction). On sign-off's extraction the same script reads 550.9 ps and 47.4 ps (a probe, see
+Open items). At sign-off the tile's port registers sit within 7.1 ps of their mean (lane 005).
 
 Resets
 ------
@@ -280,12 +287,12 @@ power is left out.
 =================================  ==============  ==============  =====================
 figure                             tile            array           run
 =================================  ==============  ==============  =====================
-power on the workload              19.04 mW        314.1 mW        lane 004, array 003
-top's own logic                                    9.55 mW         array 003
-clock power, tile or top's logic   2.24 mW         2.04 mW         lane 004, array 003
-leakage, tile or top's logic       0.03 mW         0.03 mW         lane 004, array 003
-static IR drop, worst rail         0.41%           1.69% (VSS)     lane 004, array 003
-static IR drop, VDD, summed        2.06%                           IR-drop sum script
+power on the workload              19.04 mW        313.8 mW        lane 005, array 004
+top's own logic                                    9.19 mW         array 004
+clock power, tile or top's logic   2.24 mW         1.98 mW         lane 005, array 004
+leakage, tile or top's logic       0.03 mW         0.03 mW         lane 005, array 004
+static IR drop, worst rail         0.41%           1.71% (VDD)     lane 005, array 004
+static IR drop, VDD, summed        2.13%                           IR-drop sum script
 =================================  ==============  ==============  =====================
 
 The array's figure counts each of the 16 tiles with its own run's 19.04 mW. The summed drop of
@@ -306,13 +313,21 @@ reads 8 in its ``LANES`` field. None of the top's files in this set serve it.
 Open items
 ----------
 
-The sign-off runs of both levels pass. One item stands in the pending list. The comparison of
-the tile's views with flat timing of the array fails, 65.1 ps worst against a limit of 10 ps
-(the hold of ``scan_out`` in tile 15 at SS, where the views are 65 ps pessimistic), because
-flat timing and the views count the port budgets from references 15 ps apart at FF and the
-views' arcs differ from flat timing by 6 ps or more on the west inputs. Flat timing itself
-passes, with setup +35.1 ps at SS and hold +4.3 ps at FF (array 003).
+Neither level is signed off. The closure's sign-off run gave SIGNOFF FAIL at both levels, and
+every project script passed. These items stand in the pending list or in the run's record.
 
-The set's parasitics disagree with sign-off's extraction on the top's clock trunk, as given
-above. Until the flow's extraction agrees, the top's slacks in this set are those read with
-sign-off's extraction.
+- The tile's locked goal ``tile_aspect`` computes ``height_um / width_um``, which sign-off does
+  not measure, so the item errors. The outline is 123.66 / 61.884 um = 1.998, inside 1.98 to
+  2.02. With the item listed, a second whole run of the tile gives SIGNOFF OPEN.
+- The top's ``levels`` check follows the tile's verdict. Its ``record`` check failed on the cell
+  area, which fell with the hold cells, and the record has been renewed from this layout.
+- Flat timing on sign-off's own extraction misses hold at FF by 10.3 ps on west inputs
+  (``ffe_data[822]`` into tile 2), where the project's flat timing on the flow's extraction
+  passes with +3.8 ps. Sign-off puts the strip's flops 30.1 ps after the tiles' registers at FF,
+  against 5.5 ps on the flow's extraction, and the top's repair pads the west inputs by the flow's
+  figure. Integration should time the array flat with sign-off's extraction before taking the
+  west budget as given.
+- The project's flat timing and clock insertion scripts read the flow's extraction, not
+  sign-off's. The set's parasitics are the flow's too, as the table above shows.
+- Six mutant survivors change no output under legal stimulus (design review, Surviving
+  mutants), and the sign-off command's proof step could not try the array's.
