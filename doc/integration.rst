@@ -126,9 +126,14 @@ level        mode    SS setup, hold    TT setup, hold    FF setup, hold
 ===========  ======  ================  ================  ================
 dfe_lane     func    -5.5, -0.7 ps     -2.4, -0.2 ps     -2.6, -0.6 ps
 dfe_lane     shift   -1.3, -0.7 ps     -1.4, -0.2 ps     -2.6, -0.6 ps
-dfe_array    func    -10.5, +0.9 ps    +61.0, +1.3 ps    +38.6, +0.9 ps
-dfe_array    shift   -1.8, +0.9 ps     +0.4, +1.3 ps     +0.8, +0.9 ps
+dfe_array    func    -21.8, -4.4 ps    -8.2, +0.3 ps     -1.2, +0.2 ps
+dfe_array    shift   -3.9, -4.4 ps     -3.3, +0.3 ps     -1.8, +0.2 ps
 ===========  ======  ================  ================  ================
+
+The hand-off check of the closure's layouts (manifest at commit fdd1bc3, checkout clean, 26
+files) read 24 of 24 worst slacks back within 1 ps of sign-off's with sign-off's extraction,
+with no unmatched name. The table above gives the same slacks read with the set's own
+parasitics, against sign-off.
 
 Tile pins
 ---------

@@ -106,8 +106,16 @@ Hand-off
 
 ``make handoff HANDOFF_BUILT=`` ran in the same clone after the run, at commit fdd1bc3, which
 changes no input of the layouts (it adds the column picture's rule, the CI steps, the hand-off
-scripts and documents). Its manifest and the read-back against sign-off are in the release
-notes below.
+scripts and documents)::
+
+    # hand-off set of dfe_lane and dfe_array, 26 files
+    # commit fdd1bc34f0b508a71d0f3eb3da921615013c5d9c
+    # checkout clean
+    note: the hand-off SPEF is not judged; it gives slacks up to -21.845 ps from sign-off's (dfe_array func SS setup)
+    PASS handoff: 24 slacks within 1 ps of sign-off, no unmatched name
+
+CI (``bash .ci/run`` in a clean clone of e2f0ee6 with an empty HOME) passed all 9 steps in
+19.7 minutes, beside the hand-off run.
 
 Not run
 -------
