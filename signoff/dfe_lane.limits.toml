@@ -44,6 +44,6 @@ max = 7653
 # outline 2:1, height to width
 [[goal]]
 figure = "tile_aspect"
-value = "height_um / width_um"
+value = "die_height_um / die_width_um"
 min = 1.98
 max = 2.02
