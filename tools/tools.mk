@@ -12,6 +12,13 @@ SYNTH_VERSION = $(SYNTH_EXE) --version
 pnr_run = $(PNR_EXE) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
 PNR_VERSION = $(PNR_EXE) --version
 
+# extraction of routed layouts: the open extractor, the one that sign-off runs, in a session of
+# its own on a stage's DEF (flow/common/extraction.tcl); the router's own extraction disagreed
+# with sign-off's (README.rst)
+EXTRACT_EXE ?= openroad
+export EXTRACT_EXE
+EXTRACT_VERSION = $(EXTRACT_EXE) -version
+
 # simulation: a bench from a file list, in four states; $error or a failed assertion exits 1
 sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) > $(3) 2>&1
 
@@ -24,5 +31,5 @@ include tools/equiv.mk
 # every tool of the flow is on the path
 .PHONY: tools-present
 tools-present:
-	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE); do \
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(EXTRACT_EXE) $(SIM_EXE) $(EQUIV_EXE); do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
