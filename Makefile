@@ -33,6 +33,9 @@ LANE_LIBS = \
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz
 LANE_SETTINGS = flow/lane/settings.tcl flow/lane/common.tcl
+# shared by both levels: the extraction of routed wires, and the ECO stage's procedures
+FLOW_EXTRACTION = flow/common/extraction.tcl flow/common/extract_def.tcl
+FLOW_ECO = flow/common/eco.tcl
 
 # Synthesis and repair share one cell set: no scan flop or clock gate is added, and flops
 # without a scan twin, latches and the platform's thin cells stay barred.
@@ -218,7 +221,7 @@ $(LANE_BUILD)/5_route.odb: $(LANE_BUILD)/5_route.sha
 
 # repair of what the routed layout misses, or the routed layout passed through
 $(LANE_BUILD)/5_eco.sha: $(LANE_BUILD)/5_route.odb FORCE
-	$(call hash_inputs,$< $(LANE_SDC) $(LANE_SETTINGS) $(LANE_LAYOUT) flow/lane/5_eco.tcl,$(PNR_VERSION))
+	$(call hash_inputs,$< $(LANE_SDC) $(LANE_SETTINGS) $(LANE_LAYOUT) $(FLOW_EXTRACTION) $(FLOW_ECO) flow/lane/5_eco.tcl,$(PNR_VERSION); $(EXTRACT_VERSION))
 
 $(LANE_BUILD)/5_eco.odb: $(LANE_BUILD)/5_eco.sha
 	@echo "lane: eco"
@@ -228,7 +231,7 @@ $(LANE_BUILD)/5_eco.odb: $(LANE_BUILD)/5_eco.sha
 
 # final layout, netlist, parasitics and timing
 $(LANE_BUILD)/6_final.sha: $(LANE_BUILD)/5_eco.odb FORCE
-	$(call hash_inputs,$< $(LANE_SDC) $(LANE_SETTINGS) $(LANE_LAYOUT) flow/lane/6_final.tcl,$(PNR_VERSION))
+	$(call hash_inputs,$< $(LANE_SDC) $(LANE_SETTINGS) $(LANE_LAYOUT) $(FLOW_EXTRACTION) flow/lane/6_final.tcl,$(PNR_VERSION); $(EXTRACT_VERSION))
 
 $(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/6_final.sha
 	@echo "lane: final"
@@ -263,9 +266,11 @@ doc/images/dfe_lane.png: $(LANE_BUILD)/picture.sha
 
 # hand-off views, one corner a session, and their check
 LANE_VIEWS = $(LANE_BUILD)/views
+# the views read the final parasitics, which the final stage writes beside its database
+LANE_FINAL_SPEFS = $(foreach corner,ss tt ff,$(LANE_BUILD)/6_final_$(corner).spef)
 
 $(LANE_BUILD)/views.sha: $(LANE_BUILD)/6_final.odb FORCE
-	$(call hash_inputs,$< $(LANE_SDC) $(LANE_SETTINGS) flow/lane/views.tcl flow/lane/abstract.tcl flow/lane/check_views.tcl,$(PNR_VERSION))
+	$(call hash_inputs,$< $(LANE_FINAL_SPEFS) $(LANE_SDC) $(LANE_SETTINGS) flow/lane/views.tcl flow/lane/abstract.tcl flow/lane/check_views.tcl,$(PNR_VERSION))
 
 $(LANE_VIEWS)/passed: $(LANE_BUILD)/views.sha
 	@echo "lane: views"

@@ -135,7 +135,7 @@ $(ARRAY_BUILD)/5_route.odb: $(ARRAY_BUILD)/5_route.sha
 
 # repair of what the routed layout misses, or the routed layout passed through
 $(ARRAY_BUILD)/5_eco.sha: $(ARRAY_BUILD)/5_route.odb FORCE
-	$(call hash_inputs,$< $(ARRAY_SDC) $(ARRAY_LAYOUT) flow/array/eco.tcl,$(PNR_VERSION))
+	$(call hash_inputs,$< $(ARRAY_SDC) $(ARRAY_LAYOUT) $(FLOW_EXTRACTION) $(FLOW_ECO) flow/array/eco.tcl,$(PNR_VERSION); $(EXTRACT_VERSION))
 
 $(ARRAY_BUILD)/5_eco.odb: $(ARRAY_BUILD)/5_eco.sha
 	$(array_env) $(call pnr_run,flow/array/eco.tcl,$(ARRAY_LOGS)/5_eco.log)
@@ -144,7 +144,7 @@ $(ARRAY_BUILD)/5_eco.odb: $(ARRAY_BUILD)/5_eco.sha
 
 # final layout, netlist, parasitics and timing
 $(ARRAY_BUILD)/6_final.sha: $(ARRAY_BUILD)/5_eco.odb FORCE
-	$(call hash_inputs,$< $(ARRAY_SDC) $(ARRAY_LAYOUT) flow/array/final.tcl,$(PNR_VERSION))
+	$(call hash_inputs,$< $(ARRAY_SDC) $(ARRAY_LAYOUT) $(FLOW_EXTRACTION) flow/array/final.tcl,$(PNR_VERSION); $(EXTRACT_VERSION))
 
 $(ARRAY_BUILD)/6_final.odb: $(ARRAY_BUILD)/6_final.sha
 	$(array_env) $(call pnr_run,flow/array/final.tcl,$(ARRAY_LOGS)/6_final.log)

@@ -2,24 +2,21 @@ source flow/array/common.tcl
 source flow/array/checks.tcl
 source flow/array/timing.tcl
 source flow/check/stage.tcl
+source flow/common/extraction.tcl
 
 open_corners 5_eco $final_corners
 source $platform/setRC.tcl
 set reports $out_dir/reports
 
-# The database and the DEF go out ahead of extraction, which drops the router's patches.
+# The database and the DEF go out first: the extractor reads the DEF.
 save_stage 6_final
 set physical_only [concat [list $tap_master] $fill_cells]
 write_verilog -remove_cells $physical_only $out_dir/6_final.v
 
-# parasitics
-# The kit has one set of extraction rules, so the corners' files are alike. Extraction goes on
-# past the router's remaining faults, which the routing stage reports, so that the timing and
-# the GDS of the layout can still be judged.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-foreach corner $final_corners {
-    write_spef $out_dir/6_final_$corner.spef
-}
+# parasitics, extracted from the DEF as sign-off extracts them
+# The kit has one set of extraction rules, so the corners' files are alike.
+extract_wires $out_dir/6_final.def [concat [list $tech_lef] $cell_lefs [list $lane_lef]] \
+    [lmap corner $final_corners { string cat $out_dir/6_final_$corner.spef }]
 foreach corner $final_corners {
     read_spef -corner $corner $out_dir/6_final_$corner.spef
 }

@@ -1,20 +1,18 @@
 source flow/lane/common.tcl
 source flow/lane/timing.tcl
 source flow/check/stage.tcl
+source flow/common/extraction.tcl
 open_corners 5_eco $final_corners
 source $platform/setRC.tcl
 
-# The database and the DEF are written ahead of extraction, which drops the router's
-# patches.
+# The database and the DEF are written first: the extractor reads the DEF.
 save_stage 6_final
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $build/6_final.v
 
-# parasitics
+# parasitics, extracted from the DEF as sign-off extracts them
 # The kit has one set of extraction rules, so the files of the corners are alike.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner $final_corners {
-    write_spef $build/6_final_$corner.spef
-}
+extract_wires $build/6_final.def [concat [list $tech_lef] $cell_lefs] \
+    [lmap corner $final_corners { string cat $build/6_final_$corner.spef }]
 foreach corner $final_corners {
     read_spef -corner $corner $build/6_final_$corner.spef
 }
