@@ -290,13 +290,18 @@ Clocking
 --------
 
 The core clock enters the top at the middle of the west edge. A balanced binary tree of M7
-trunks, 160 nm wide (the M7 minimum width doubled is a width that the layer's width table
-leaves out, rule M7.W.3, so the trunk takes the next legal width), with one buffer for each arm
-at every branch point, brings it to every tile's ``clk`` pin with equal wire length; each arm
-ends in a buffer beside its tile's ``clk`` pin, and a leaf serves the strip. The trunk stands in
-a column of the west margin, clear of the M7 power straps (pitch 10.944 um, offset 9.6 um). Budget at SS: top 340 ps
-and tile 200 ps nominal, 567 ps with the 5% late derate against the 595 ps cap; tile 210 ps
-against its 250 ps cap. The top matches the 16 tile pins and the strip within 20 ps and the tile's
+trunks at the layer's default width, with double spacing, and one buffer for each arm at every
+branch point and a repeater for every further lane pitch, brings it to every tile's ``clk`` pin
+with equal wire length; each arm ends in a buffer beside its tile's ``clk`` pin, and an arm of
+its own serves the strip. Sign-off's extraction gives an M7 wire 12.5 ohm per micron whatever
+its width, so a wider trunk gains nothing there, while the flow's estimates halved the
+resistance of a 160 nm trunk and saw the tiles' registers 40 ps earlier at FF than sign-off did;
+at the default width the estimates after the tree and the final extraction agree within a few
+ps. The trunk stands in
+a column of the west margin, clear of the M7 power straps (pitch 10.944 um, offset 9.6 um). Budget at SS: the tile pins
+at 356 ps and the tile's registers at 497 ps nominal, 566 ps late-derated at the latest sink
+against the 595 ps cap (the project's clock insertion script, array run 005); tile 161 ps
+late-derated against its 250 ps cap. The top matches the 16 tile pins and the strip within 20 ps and the tile's
 spread stays under 80 ps, so the skew across the block stays within 100 ps.
 
 The tile's port registers (west inputs, east outputs and the chain registers on both edges) are
@@ -326,10 +331,17 @@ views alone. The worst difference must stay within 10 ps.
 
 Flat timing itself counts the port budgets from the mean arrival over every flop, which the
 tiles' registers dominate, while sign-off at the top counts them from the strip's flops. The
-strip's arm therefore leaves the trunk at the branch of lanes 0 to 3, which brings the strip's
-flops within about 7 ps of the tiles' inner registers. The top's repair takes the west inputs'
-hold 8 ps earlier than the constraints do, for the 4.8 ps by which the strip's flops follow the
-tiles' registers at FF and the 2.7 ps of the views' worst error (array run 004).
+strip's arm leaves the trunk at the branch of lanes 0 to 7 and runs down the west margin with
+three repeaters to a tap in the middle of the strip. A single 270 um wire from the branch of
+lanes 0 to 3 took 52 ps at FF on sign-off's extraction and put the strip's flops 31 ps after the
+tiles' registers; the arm now brings them 14.7 ps after at FF and 6.9 ps at SS. The
+top's repair, in the routing stage and in the ECO's hold check, takes the west inputs' hold
+19 ps earlier than the constraints do, for the 15.5 ps by which the strip's flops follow the
+tiles' registers at FF and the 3.2 ps of the views' worst error (array run 005).
+
+All timing of both levels, in the flow, in the project's checks and in sign-off, reads one
+extraction: the open extractor that sign-off runs, on the layout's DEF, with the kit's rules and
+a resistance on each cut layer.
 
 Timing budgets
 --------------

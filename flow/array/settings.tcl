@@ -67,11 +67,17 @@ set lane_pin_buffer BUFx12f_ASAP7_75t_SL
 set lane_pin_x 10.5
 set trunk_x 8.0
 set trunk_offset 3.24
-# The trunk is 160 nm wide on M7. The minimum width doubled, 64 nm, is an even multiple of
-# it, which the layer's width table leaves out and the sign-off deck refuses (M7.W.3). The
-# wide spacing on M2 to M5 keeps the global router on M6 and M7: without it, it took 9 of
-# the 57 arms down to M3 or M5 to spare the wide M7 tracks.
-set trunk_rule {-width {M7 0.16} -spacing {M2:M5 0.3 M7 0.096}}
+# The trunk keeps the default width. Sign-off's extraction gives an M7 wire the same
+# resistance per micron at 160 nm as at the default width, while the flow's estimates halved
+# it, so that the tree and the repairs ahead of routing saw the trunk 40 ps faster at FF than
+# sign-off did (array run 005). The wide spacing on M2 to M5 keeps the global router on
+# M6 and M7: without it, it took 9 of the 57 arms down to M3 or M5.
+set trunk_rule {-spacing {M2:M5 0.3 M7 0.096}}
+# The strip's arm leaves the trunk at the branch of lanes 0 to 7 and has a repeater for every
+# lane pitch that it spans but one, since the tap at its end costs a stage that a tile's pin
+# buffer, next to its last repeater, does not (array run 005).
+set strip_branch_lanes 8
+set strip_arm_extra -1
 set clock_layers M6-M7
 # The tree builder takes its skew and slew limits in ns. A slew of 75 ps at SS keeps the
 # clock pins under 60 ps at TT.
@@ -87,12 +93,12 @@ set gate_buffer BUFx12f_ASAP7_75t_L
 # took over 5,000 delay cells in the east margin.
 set setup_margin 10
 set hold_margin 8
-# Repair takes the west inputs' hold this much earlier than the constraints do. Flat timing
-# counts the port budgets from the mean arrival over every flop, and so from the tiles'
-# registers, which come 4.8 ps before the strip's flops at FF on the routed top, and the
-# views differ from flat timing by up to 2.7 ps on a tile boundary path (array run 004).
-# The loss from global to detailed routes is left to the hold margin, as for every path.
-set west_hold_allowance 8
+# Repair takes the west inputs' hold this much earlier than the constraints do, in the routing
+# stage and in the ECO's hold check. Flat timing counts the port budgets from the mean arrival
+# over every flop, and so from the tiles' registers, which come 15.5 ps before the strip's
+# flops at FF on sign-off's extraction, and the views differ from flat timing by up to 3.2 ps
+# on a tile boundary path (array run 005): 18.7 ps, rounded up.
+set west_hold_allowance 19
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing

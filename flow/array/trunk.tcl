@@ -8,11 +8,11 @@ proc plant_trunk_buffer {name cell loads x y} {
     return $cell
 }
 
-# sinks behind an arm: its tiles, and the strip while the arm also leads to the branch of
-# lanes 0 to 3
+# sinks behind an arm: its tiles, and the strip while the arm also leads to the branch from
+# which the strip's arm leaves
 proc arm_loads {lanes} {
     set loads [lmap lane $lanes { dict get $::lane_clock_pins $lane }]
-    if {0 in $lanes && [llength $lanes] > 2} { lappend loads {*}$::strip_clock_pins }
+    if {0 in $lanes && [llength $lanes] >= $::strip_branch_lanes} { lappend loads {*}$::strip_clock_pins }
     return $loads
 }
 
@@ -43,12 +43,19 @@ proc grow_arm {lanes from to} {
 proc branch {lanes y} {
     set half [expr {[llength $lanes] / 2}]
 
-    # The strip's arm leaves from the branch point of lanes 0 to 3 and ends at a tap in the
-    # middle of the strip, from which the tree builder takes over. From the branch of lanes
-    # 0 and 1, one level lower, the strip's flops came 21 ps after the tiles' inner
-    # registers at SS and 19 ps at FF, which moved the top's port budgets by as much.
-    if {0 in $lanes && [llength $lanes] == 4} {
-        plant_trunk_buffer clk_strip_arm $::trunk_buffer $::strip_clock_pins $::trunk_x [expr {$y - $::trunk_offset}]
+    # The strip's arm leaves from a branch point of the trunk (strip_branch_lanes) and ends at
+    # a tap in the middle of the strip, from which the tree builder takes over. Like the
+    # tiles' arms it has repeaters along its length. From the branch of lanes 0 to 3 with
+    # one wire of 270 um on M7, the strip's flops came 31 ps after the tiles' registers at
+    # FF on sign-off's extraction (array run 005).
+    if {0 in $lanes && [llength $lanes] == $::strip_branch_lanes} {
+        set to [lindex $::strip_centre 1]
+        set count [expr {max(1, int(round(abs($y - $to) / $::trunk_segment)) + $::strip_arm_extra)}]
+        set step [expr {($to - $y) / $count}]
+        for {set i 0} {$i < $count} {incr i} {
+            plant_trunk_buffer clk_strip_arm_$i $::trunk_buffer $::strip_clock_pins $::trunk_x \
+                [expr {$y + $i * $step - $::trunk_offset}]
+        }
         set tap [plant_trunk_buffer clk_strip_tap $::trunk_buffer $::strip_clock_pins {*}$::strip_centre]
         set ::strip_tap [[$tap findITerm Y] getNet]
     }

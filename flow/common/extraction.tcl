@@ -5,7 +5,7 @@
 # of each cut layer, and judges on those parasitics. The router's own extraction of the same
 # layout, with the same rules, gave other figures: on the top's trunk arm
 # clk_trunk_4_7_1 620 ohm and 24.2 fF against sign-off's 1922 ohm and 12.9 fF, and every one
-# of the top's 243 clock nets and the tile's 185 more than 1% apart (runs/extraction.rst).
+# of the top's 243 clock nets and the tile's 185 more than 1% apart (array run 005).
 # So every stage extracts as sign-off does: the stage writes its DEF, the open extractor
 # (EXTRACT_EXE) reads it in a session of its own with the cells' and macros' LEFs, sets the
 # cut layers' resistance, extracts with the kit's rules and writes the SPEF, which the stage
