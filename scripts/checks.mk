@@ -1,6 +1,6 @@
 # project checks beside sign-off
 CHECKS_BUILD = build/checks
-CHECK_NAMES = tile_utilization vt_share clock_insertion flat_timing model_vs_flat ir_sum scan_shift four_state
+CHECK_NAMES = extraction tile_utilization vt_share clock_insertion flat_timing model_vs_flat ir_sum scan_shift four_state
 ARRAY_BUILD ?= build/dfe_array
 LANE_BUILD ?= build/dfe_lane
 
@@ -188,6 +188,36 @@ check-model_vs_flat-selftest:
 	@grep -E '^FAIL' $(CHECKS_BUILD)/selftest/model_vs_flat/check.log
 	@$(call expect_refusal,tests/cases/model_vs_flat_wrong_view,$(CHECKS_BUILD)/selftest/model_vs_flat/check.log)
 	@echo "model_vs_flat: the check refused the typical view in the slow view's place"
+
+# The flow's parasitics of each level against sign-off's extraction of the same layout, net by
+# net: the other checks read the flow's, and they stand for sign-off's only while every clock
+# net agrees within 1%. All signal nets are compared and reported too.
+EXTRACTION_SIGNOFF = build/signoff
+extraction_compare = python3 scripts/spef_compare.py --def $(1)/6_final.def --flow $(1)/6_final_ss.spef \
+    --signoff $(2) --limit-pct 1 --name $(3)
+
+check-extraction:
+	@mkdir -p $(CHECKS_BUILD)/extraction
+	@status=0; \
+	$(call extraction_compare,$(LANE_BUILD),$(EXTRACTION_SIGNOFF)/dfe_lane/parasitics/SS.spef,dfe_lane) \
+	    > $(CHECKS_BUILD)/extraction/dfe_lane.log || status=1; \
+	$(call extraction_compare,$(ARRAY_BUILD),$(EXTRACTION_SIGNOFF)/dfe_array/parasitics/SS.spef,dfe_array) \
+	    > $(CHECKS_BUILD)/extraction/dfe_array.log || status=1; \
+	for name in dfe_lane dfe_array; do grep -E '^(clock nets|signal nets|PASS|FAIL)' $(CHECKS_BUILD)/extraction/$$name.log \
+	    || echo "FAIL extraction $$name: no verdict, see $(CHECKS_BUILD)/extraction/$$name.log"; done; \
+	exit $$status
+
+# The check has to refuse the tile's parasitics with every resistor tripled.
+check-extraction-selftest:
+	@mkdir -p $(CHECKS_BUILD)/selftest/extraction
+	@awk -f tests/cases/extraction_tripled_resistors/triple_resistors.awk $(LANE_BUILD)/6_final_ss.spef \
+	    > $(CHECKS_BUILD)/selftest/extraction/6_final_ss.spef
+	@! python3 scripts/spef_compare.py --def $(LANE_BUILD)/6_final.def \
+	    --flow $(CHECKS_BUILD)/selftest/extraction/6_final_ss.spef --signoff $(LANE_BUILD)/6_final_ss.spef \
+	    --limit-pct 1 --name dfe_lane > $(CHECKS_BUILD)/selftest/extraction/check.log
+	@grep -E '^FAIL' $(CHECKS_BUILD)/selftest/extraction/check.log
+	@$(call expect_refusal,tests/cases/extraction_tripled_resistors,$(CHECKS_BUILD)/selftest/extraction/check.log)
+	@echo "extraction: the check refused the tile's parasitics with tripled resistors"
 
 # IR drop of both levels, each from its own sign-off run
 check-ir_sum:

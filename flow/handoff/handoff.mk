@@ -98,7 +98,8 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF)/files.done $(HANDOFF_SDC) FORCE
 	@head -3 $@
 
 # Each constraint file is read back with the set's netlist and views alone, once with
-# sign-off's extraction, which has to give sign-off's slacks, and once with the set's own.
+# sign-off's extraction and once with the set's own parasitics; both have to give sign-off's
+# slacks.
 HANDOFF_PARASITICS = signoff flow
 HANDOFF_READ_BACK = $(foreach design,$(HANDOFF_DESIGNS),$(foreach mode,$(HANDOFF_MODES), \
     $(foreach corner,$(HANDOFF_CORNERS),$(foreach source,$(HANDOFF_PARASITICS), \
@@ -124,7 +125,7 @@ $(HANDOFF_READ_BACK): $(HANDOFF)/check/%.txt: $(HANDOFF_SDC) flow/handoff/read_b
 
 # $(1) folder, $(2) designs, $(3) modes, $(4) corners, $(5) parasitics
 handoff_compare = python3 flow/handoff/handoff.py compare --results $(1) --signoff $(HANDOFF_SIGNOFF) \
-    --designs '$(2)' --modes '$(3)' --corners '$(4)' --parasitics '$(5)' --judged signoff
+    --designs '$(2)' --modes '$(3)' --corners '$(4)' --parasitics '$(5)' --judged signoff flow
 
 handoff-check:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(HANDOFF_READ_BACK) || true
@@ -134,7 +135,7 @@ handoff-check:
 	    status=$$?; cat $(HANDOFF)/check/summary.txt; exit $$status
 
 # The check has to refuse the tile's constraints at SS with one port renamed, and with a
-# period 10 ps short.
+# period 10 ps short, and the set's parasitics of the tile at SS with every resistor tripled.
 HANDOFF_SELFTEST = $(HANDOFF)/selftest
 HANDOFF_SELFTEST_CASES = handoff_renamed_port handoff_short_period
 
@@ -153,6 +154,20 @@ handoff-check-selftest: $(HANDOFF)/dfe_lane_func_ss.sdc
 	        || { echo "$$folder/check.log lacks '$$line'"; exit 1; }; done < tests/cases/$$case/expected.txt || exit 1; \
 	    echo "handoff: the check refused $$case"; \
 	done
+
+	@folder=$(HANDOFF_SELFTEST)/handoff_scaled_parasitics; \
+	    rm -rf $$folder && mkdir -p $$folder && \
+	    awk -f tests/cases/handoff_scaled_parasitics/triple_resistors.awk $(HANDOFF)/dfe_lane_ss.spef \
+	        > $$folder/dfe_lane_ss.spef && \
+	    ! cmp -s $$folder/dfe_lane_ss.spef $(HANDOFF)/dfe_lane_ss.spef && \
+	    { $(call handoff_read_back,$$folder/dfe_lane.func.ss.flow.txt,dfe_lane,ss, \
+	        $(HANDOFF)/dfe_lane_func_ss.sdc,$$folder/dfe_lane_ss.spef) || true; } && \
+	    ! $(call handoff_compare,$$folder,dfe_lane,func,ss,flow) > $$folder/check.log && \
+	    grep -E '^FAIL' $$folder/check.log && \
+	    while read -r line; do grep -q -F -e "$$line" $$folder/check.log \
+	        || { echo "$$folder/check.log lacks '$$line'"; exit 1; }; done \
+	        < tests/cases/handoff_scaled_parasitics/expected.txt && \
+	    echo "handoff: the check refused handoff_scaled_parasitics"
 
 .PHONY: handoff-selftest-run
 handoff-selftest-run:
