@@ -77,6 +77,7 @@ check-vt_share-selftest:
 # clock insertion and skew, on the flat array, or on the tile alone until the top is routed
 check-clock_insertion:
 	@mkdir -p $(CHECKS_BUILD)/clock_insertion
+	@$(call show_parasitics,clock_insertion)
 	@$(if $(wildcard $(TOP_NETLIST)),$(flat_env) CHECK_SDC=constraints/dfe_array_func.sdc, \
 	    $(call tile_env,$(TILE_SPEF)) CHECK_SDC=constraints/dfe_lane_func.sdc) \
 	    $(call pnr_run,scripts/clock_insertion.tcl,$(CHECKS_BUILD)/clock_insertion/check.log); \
@@ -100,7 +101,12 @@ check-clock_insertion-selftest:
 FLAT_MODES = func shift
 FLAT_CORNERS = ss ff
 FLAT_RESULTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_BUILD)/flat/$(mode).$(corner).txt))
-FLAT_INPUTS = $(TOP_NETLIST) $(TILE_NETLIST) $(foreach mode,$(FLAT_MODES),constraints/dfe_array_$(mode).sdc) \
+# The parasitics are the flow's final extraction of each level, which the extraction check
+# compares with sign-off's.
+FLAT_SPEFS = $(foreach corner,$(FLAT_CORNERS),$(subst CORNER,$(corner),$(TOP_SPEF) $(TILE_SPEF)))
+PARASITICS_NOTE = parasitics of the flow's final extraction: $(TOP_SPEF) and $(TILE_SPEF) (CORNER for ss or ff)
+show_parasitics = echo "$(1): $(PARASITICS_NOTE)"
+FLAT_INPUTS = $(TOP_NETLIST) $(TILE_NETLIST) $(FLAT_SPEFS) $(foreach mode,$(FLAT_MODES),constraints/dfe_array_$(mode).sdc) \
     scripts/flat_design.tcl scripts/flat_timing.tcl
 mode_of = $(firstword $(subst ., ,$(1)))
 corner_of = $(lastword $(subst ., ,$(1)))
@@ -114,6 +120,7 @@ $(CHECKS_BUILD)/flat/%.txt: $(FLAT_INPUTS)
 
 check-flat_timing:
 	@test -f $(TOP_NETLIST) || { echo "FAIL flat_timing: the top is not routed ($(TOP_NETLIST) is missing)"; exit 1; }
+	@$(call show_parasitics,flat_timing)
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(FLAT_RESULTS) || true
 	@CHECK_STAGE=summary CHECK_RESULTS=$(CHECKS_BUILD)/flat CHECK_MODES='$(FLAT_MODES)' CHECK_CORNERS='$(FLAT_CORNERS)' \
 	    tclsh scripts/flat_timing.tcl
@@ -141,7 +148,7 @@ check-flat_timing-selftest:
 MODEL_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode).$(corner)))
 MODEL_RESULTS = $(foreach session,$(MODEL_SESSIONS),$(CHECKS_BUILD)/model/$(session).views.pins.txt \
     $(CHECKS_BUILD)/model/$(session).flat.pins.txt)
-MODEL_INPUTS = $(TOP_NETLIST) $(foreach mode,$(FLAT_MODES),constraints/dfe_array_$(mode).sdc) \
+MODEL_INPUTS = $(TOP_NETLIST) $(TILE_NETLIST) $(FLAT_SPEFS) $(foreach mode,$(FLAT_MODES),constraints/dfe_array_$(mode).sdc) \
     scripts/flat_design.tcl scripts/model_vs_flat.tcl
 
 # The views session records the reference that the flat session then takes.
@@ -160,6 +167,7 @@ $(CHECKS_BUILD)/model/%.flat.pins.txt: $(CHECKS_BUILD)/model/%.views.pins.txt $(
 
 check-model_vs_flat:
 	@test -f $(TOP_NETLIST) || { echo "FAIL model_vs_flat: the top is not routed ($(TOP_NETLIST) is missing)"; exit 1; }
+	@$(call show_parasitics,model_vs_flat)
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(MODEL_RESULTS) || true
 	@mkdir -p $(CHECKS_BUILD)/model
 	@CHECK_STAGE=compare CHECK_RESULTS=$(CHECKS_BUILD)/model CHECK_BLOCK_VIEW=$(TILE_VIEW) \

@@ -60,6 +60,15 @@ proc read_design {corners} {
         }
     }
     puts "design: $::env(CHECK_TOP) with [llength $instances] block instances, corners $corners"
+    # The parasitics are the flow's final extraction, which the extraction check compares with
+    # sign-off's extraction of the same layout.
+    set read {}
+    foreach name {CHECK_TOP_SPEF CHECK_BLOCK_SPEF} {
+        if {[check_setting $name] ne "" && !($name eq "CHECK_BLOCK_SPEF" && $view ne "")} {
+            lappend read [check_setting $name]
+        }
+    }
+    puts "parasitics: [expr {[llength $read] ? [join $read {, }] : {none}}]"
 }
 
 # The clocks are propagated, and port budgets count from the mean arrival, as after the tree.

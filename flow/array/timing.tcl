@@ -167,7 +167,8 @@ proc report_slack {file setup_corner hold_corner} {
     close $in
 }
 
-# repair only: the west inputs' earliest arrival moved ahead by the allowance
+# repair and the ECO's hold check only: the west inputs' earliest arrival moved ahead by the
+# allowance
 proc tighten_west_hold {} {
     set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::west_hold_allowance}] \
         [get_ports {ffe_valid[*] ffe_data[*]}]

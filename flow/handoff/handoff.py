@@ -126,6 +126,17 @@ def compare(args):
     for row in [header] + rows:
         print("  ".join(str(cell).ljust(width) if index < 4 else str(cell).rjust(width)
                         for index, (cell, width) in enumerate(zip(row, widths))))
+    window = []
+    for design in designs:
+        for corner in corners:
+            result = results / f"{design}.func.{corner}.signoff.txt"
+            values = read_result(result) if result.is_file() else {}
+            figures = [f"{name.replace('_', ' ')} {values[name]:.1f}" for name in
+                       ("west_setup", "west_hold", "east_setup", "east_hold") if name in values]
+            if figures:
+                window.append(f"window: {design} func {corner.upper()}, worst slack in ps: " + ", ".join(figures))
+    for line in window:
+        print(line)
     for _, difference, where, source in sorted(notes, reverse=True)[:1]:
         print(f"note: the {PARASITICS[source]} is not judged; it gives slacks up to {difference:+.3f} ps from "
               f"sign-off's ({where})")

@@ -18,6 +18,24 @@ if {[catch {
 
     set setup [worst_slack -max]
     set hold [worst_slack -min]
+
+    # worst slacks from the west inputs and to the east outputs, which give the neighbours'
+    # window
+    set window {}
+    foreach {side direction patterns} {west -from {ffe_valid* ffe_data*} east -to {fec_valid* fec_data*}} {
+        set ports [get_ports -quiet $patterns]
+        foreach {check delay} {setup max hold min} {
+            set worst {}
+            if {[llength $ports]} {
+                foreach path [find_timing_paths $direction $ports -path_delay $delay -group_path_count 1 \
+                    -endpoint_path_count 1] {
+                    set slack [get_property $path slack]
+                    if {$worst eq "" || $slack < $worst} { set worst $slack }
+                }
+            }
+            if {$worst ne ""} { lappend window ${side}_$check $worst }
+        }
+    }
 } message]} {
     puts "Error: $message"
     exit 1
@@ -25,5 +43,8 @@ if {[catch {
 
 set stream [open $result w]
 puts $stream [format "setup %.3f\nhold %.3f" $setup $hold]
+foreach {name slack} $window {
+    puts $stream [format "%s %.3f" $name $slack]
+}
 close $stream
 puts [format "read back: setup %.3f ps, hold %.3f ps" $setup $hold]
