@@ -78,7 +78,7 @@ First review
      - Views with derates, derated again at the top, are 18 ps pessimistic; without, the top misses the tile's internal derate.
      - Views written one corner a session, without driving cells; see S1 for the derates.
      - The project's flat-versus-model comparison of every tile boundary path.
-     - Passes: worst difference 2.7 ps over 92,160 pin slacks (closure's sign-off run, array run 004). It failed at 65.1 ps in array run 003, before both analyses took one port-budget reference and the views their derates.
+     - Passes: worst difference 3.2 ps over 92,160 pin slacks on sign-off's extraction (array run 005; 2.7 ps on the flow's earlier extraction, array run 004). It failed at 65.1 ps in array run 003, before both analyses took one port-budget reference and the views their derates.
 
 Second review
 -------------
@@ -98,7 +98,7 @@ Second review
      - One late-derated model per corner overstates hold slack on every chain hop by at least 20 ps; early values would make setup optimistic.
      - Views are written with the tile's derates in force, which the writer applies to the setup and hold arcs alone, and the top derates the tile instances by 5% early and late like any cell, which scales the arcs to the outputs.
      - The project's flat-versus-model comparison of every tile boundary path, setup and hold, in both modes.
-     - Passes as for R10. Flat timing passes on the flow's extraction (hold +3.8 ps at FF) and misses hold by 10.3 ps on sign-off's (probe, listed as ``flat_timing_signoff_extraction``).
+     - Passes as for R10. Flat timing passes on the flow's extraction, which is now sign-off's (setup +40.6 ps at SS, hold +8.4 ps at FF, array run 005); on release 1.0 it missed hold by 10.3 ps on sign-off's extraction.
    * - S2
      - high
      - A sequencer write queued behind others lands after a later, acknowledged host write to the same lane.
