@@ -1,19 +1,19 @@
 name,figure,value
 dfe_array,bench_latency_cycles,6
 dfe_array,bench_symbols_per_cycle,800
-dfe_array,cell_area_um2,2087.51
+dfe_array,cell_area_um2,2652.47
 dfe_array,core_area_um2,173411
 dfe_array,die_area_um2,173455
 dfe_array,excepted_endpoints,254
 dfe_array,exceptions,22
-dfe_array,hold_slack_ns,0.003352
-dfe_array,max_delays_ns,10.6076
+dfe_array,hold_slack_ns,0.008434
+dfe_array,max_delays_ns,10.6278
 dfe_array,period_ns,0.941
-dfe_array,power_mw,314.139
-dfe_array,setup_slack_ns,0.085894
-dfe_array,synth_cells,5537
+dfe_array,power_mw,314.819
+dfe_array,setup_slack_ns,0.084305
+dfe_array,synth_cells,5431
 dfe_array,timed_endpoints,24116
-dfe_array,wire_length_um,180215
+dfe_array,wire_length_um,189711
 dfe_lane,bench_latency_cycles,6
 dfe_lane,bench_symbols_per_cycle,50
 dfe_lane,cell_area_um2,3740.75
@@ -26,5 +26,6 @@ dfe_lane,period_ns,0.941
 dfe_lane,power_mw,19.0365
 dfe_lane,setup_slack_ns,0.040869
 dfe_lane,synth_cells,22443
+dfe_lane,tile_aspect,1.99825
 dfe_lane,timed_endpoints,15158
 dfe_lane,wire_length_um,156275
