@@ -251,8 +251,9 @@ the acquisition length and both steps in ``SEQ_CFG``, and each keeps only its st
 acquisition count and its pending write. The adaptation control value is formed once, in the
 chain master, when a write is granted. Reports from every lane arrive one at a time on the single
 report bus from tile 0, so each error counter is one 32-bit saturating adder of a 10-bit count
-behind a clock gate. Synthesis of the top against the routed tile's views (array runs 003 and
-004) gives 5,537 cells, with 1,091 flip-flops and 35 clock gates. The routed top of array run 005
+behind a clock gate. Synthesis of the top against the routed tile's views gave 5,537 cells
+in array runs 003 and 004, and 5,431 against the views written on sign-off's extraction (array run
+005), with 1,091 flip-flops and 35 clock gates. The routed top of array run 005
 has 28,169 cells, among them the port buffers of every ``ffe_*`` and ``fec_*`` pin, 9,506 hold
 buffers (most of them on the west inputs, for the west hold allowance; section Timing views of
 the tile) and the clock trees.
