@@ -5,9 +5,9 @@ Egeria-DFE integration notes
 ``dfe_lane`` in a column, lane 0 at the south end above a strip that holds the top's own logic.
 The FFE abuts the west edge and the FEC sits beyond the east edge. Ports and registers are given
 in the interface manual (Egeria-DFE interface), and sizes and budgets in the specification. The
-figures below come from the closure's sign-off run (Runs, closure sign-off run and release 1.0),
-lane run 005 for the tile and array run 004 for the top, and from the hand-off check on those
-two layouts, unless a table names an earlier run. Neither level is signed off (see Open items).
+figures below come from release 1.1's sign-off run (Runs, release 1.1 sign-off run), lane run
+006 for the tile and array run 005 for the top, and from the hand-off check on those two
+layouts, unless a table names an earlier run. Both levels are signed off (SIGNOFF PASS).
 
 Hand-off set
 ------------
@@ -64,76 +64,68 @@ Checks of the views
    * - tile LEF
      - views check of ``make lane-views``, which finds every south chain and scan pin under its
        north partner on one layer
-     - lane 005
+     - lane 006
      - 113 pairs, passed
    * - tile LEF against the GDS
      - sign-off's macros check at the top (the LEF as the top was laid out with it), and LVS of
        the merged GDS
-     - array 004 sign-off
+     - array 005 sign-off
      - 0 differences, LVS 7 of 7 passed
    * - tile GDS
      - sign-off DRC and LVS
-     - lane 005 sign-off
+     - lane 006 sign-off
      - passed, 0 shorts, 0 of 26,980 nets open
    * - tile netlist
      - sign-off equivalence with the synthesized netlist and with the RTL
-     - lane 005 sign-off
+     - lane 006 sign-off
      - 3,668 of 3,668 registers proved against the synthesized netlist
    * - tile netlist, scan
      - chains traced and shifted (scan shift script)
-     - lane 005
+     - lane 006
      - 16 chains of 229 and 230 flops
    * - tile Liberty
      - views check, which finds setup and hold arcs on all 16 scan inputs and the
        clock-to-output ordered by corner
-     - lane 005
+     - lane 006
      - passed
    * - tile Liberty against flat timing
      - model against flat timing script, every tile pin's setup and hold slack in both modes at
        SS and FF, from one port-budget reference
-     - closure's sign-off run
-     - worst difference 2.7 ps over 92,160 slacks, limit 10 ps
+     - release 1.1 sign-off run
+     - worst difference 3.2 ps over 92,160 slacks, limit 10 ps
    * - constraints, both levels
      - read back with the set's netlist and views in a clean timer, against sign-off's worst
        slacks
      - hand-off check
      - 24 of 24 worst slacks within 1 ps of sign-off's (all within 0.001 ps), no unmatched name
    * - parasitics, both levels
-     - read back as above, against sign-off's extraction
+     - read back as above with the set's own parasitics, against sign-off's worst slacks
      - hand-off check
-     - not equal, see below
+     - 24 of 24 worst slacks within 1 ps of sign-off's (all within 0.001 ps)
    * - top GDS and netlist
      - sign-off DRC, LVS and equivalence
-     - array 004 sign-off
+     - array 005 sign-off
      - passed
 
-The views check reads a clock-to-output of 273.2, 196.2 and 152.5 ps and a clock latency of
-151.1, 110.6 and 89.1 ps at SS, TT and FF (lane 005 views). The views are written with the
+The views check reads a clock-to-output of 270.8, 194.9 and 151.8 ps and a clock latency of
+150.5, 110.7 and 89.3 ps at SS, TT and FF (lane 006 views, written on sign-off's extraction). The views are written with the
 tile's derates in force, which the writer applies to the setup and hold arcs alone, and the top
 derates the tile instances like any cell, which scales the arcs to the outputs (specification,
 Timing views of the tile).
 
-The set's parasitics are the flow's own extraction, and they do not agree with sign-off's.
-Sign-off extracts the top's 160 nm M7 clock trunk and the strip's arm with about 3 times the
-resistance and 0.6 times the capacitance (1.92 against 0.61 kohm on each trunk arm), which puts
-the mean ``clk`` arrival at the top's registers 49 ps later at SS (510.6 against 461.2 ps). The
-resolved constraints carry sign-off's arrivals, so with the set's parasitics the reset bounds
-read looser than they are. Worst slacks read back with the set's parasitics, against sign-off
-(hand-off check):
+The set's parasitics are the flow's final extraction, made as sign-off makes its own: the open
+extractor that sign-off runs, on the same DEF, with the kit's rules and a resistance on each cut
+layer. The project's extraction check compares them with sign-off's extraction net by net: in
+release 1.1's run none of the tile's 185 and the top's 242 clock nets, nor any of their 64,616
+signal nets, differed in resistance or capacitance. Release 1.0's set held the router's own
+extraction, which gave the top's trunk arms a third of sign-off's resistance and slacks up to
+21.8 ps away from sign-off's (array run 005).
 
-===========  ======  ================  ================  ================
-level        mode    SS setup, hold    TT setup, hold    FF setup, hold
-===========  ======  ================  ================  ================
-dfe_lane     func    -5.5, -0.7 ps     -2.4, -0.2 ps     -2.6, -0.6 ps
-dfe_lane     shift   -1.3, -0.7 ps     -1.4, -0.2 ps     -2.6, -0.6 ps
-dfe_array    func    -21.8, -4.4 ps    -8.2, +0.3 ps     -1.2, +0.2 ps
-dfe_array    shift   -3.9, -4.4 ps     -3.3, +0.3 ps     -1.8, +0.2 ps
-===========  ======  ================  ================  ================
-
-The hand-off check of the closure's layouts (manifest at commit fdd1bc3, checkout clean, 26
-files) read 24 of 24 worst slacks back within 1 ps of sign-off's with sign-off's extraction,
-with no unmatched name. The table above gives the same slacks read with the set's own
-parasitics, against sign-off.
+The hand-off check of release 1.1's layouts (manifest at commit e26e0dd, checkout clean, 26
+files) read 48 of 48 worst slacks back within 1 ps of sign-off's, 24 with sign-off's
+extraction and 24 with the set's own parasitics, all within 0.001 ps, with no unmatched name.
+The check fails when the set's parasitics give slacks more than 1 ps away; its self-test shows
+it refusing the tile's parasitics with every resistor tripled.
 
 Tile pins
 ---------
@@ -184,42 +176,43 @@ Clocks and the neighbours' window
 ``clk`` and ``reg_clk`` are asynchronous, and every crossing between them is inside the top.
 In ``shift`` both clock pins are driven from one tester clock at 10 ns with ``scan_en`` high.
 Every port budget counts from the mean arrival of its clock at the top's own registers, taken
-at one reference register at each corner (array 004 sign-off).
+at one reference register at each corner (array run 005, headers of the resolved constraints).
 
 =========  ===========  ===========  ===========  ===========================================
 clock      SS           TT           FF           reference register
 =========  ===========  ===========  ===========  ===========================================
-clk        497.9 ps     411.1 ps     365.2 ps     ``count`` flops of ``g_error_counter[11]``
-                                                  (SS, FF) and ``[4]`` (TT)
-reg_clk    234.9 ps     171.3 ps     135.4 ps     ``hold_addr`` and ``hold_wdata`` flops of
-                                                  ``u_register_port``
+clk        503.5 ps     415.1 ps     367.8 ps     ``count`` flops of ``g_error_counter[0]``
+                                                  (SS, TT), ``u_chain_master.req_wdata[24]``
+                                                  (FF)
+reg_clk    242.3 ps     178.5 ps     142.9 ps     ``hold_wdata`` flops of ``u_register_port``
+                                                  (SS, TT), its idle synchronizer (FF)
 =========  ===========  ===========  ===========  ===========================================
 
 The FFE must present ``ffe_*`` between 0 and 375 ps after the ``clk`` edge at that reference,
 and the FEC must take ``fec_*`` with 420 ps of setup before the next edge and no hold after it,
-with 30 ps setup and 8 ps hold uncertainty and 5% derates on top. The slacks at the array's
-pins give the window in which the neighbours' register clocks may land around the reference,
-provided their own sides use their budgets exactly. The table was measured on array run 003
-and not again on array run 004, whose reference comes 12.7 ps earlier at SS (510.6 against
-497.9 ps) and 1.7 ps earlier at FF on sign-off's extraction.
+with 30 ps setup and 8 ps hold uncertainty and 5% derates on top. The worst slacks from the
+array's west inputs and to its east outputs give the window in which the neighbours' register
+clocks may land around the reference, provided their own sides use their budgets exactly. The
+hand-off check prints them in ``func`` at each corner, read back from the set with sign-off's
+extraction (array run 005):
 
 =========================  ================  ==============  ==============  ==============
 neighbour                  limit             SS              TT              FF
 =========================  ================  ==============  ==============  ==============
-FFE clock, earlier         west input hold   67.2 ps         44.8 ps         29.8 ps
-FFE clock, later           west input setup  228.2 ps        310.8 ps        353.7 ps
-FEC clock, earlier         east output       242.5 ps        329.0 ps        378.5 ps
+FFE clock, earlier         west input hold   55.4 ps         40.0 ps         27.0 ps
+FFE clock, later           west input setup  213.8 ps        301.6 ps        348.8 ps
+FEC clock, earlier         east output       206.4 ps        305.3 ps        358.4 ps
                            setup
-FEC clock, later           east output hold  84.9 ps         48.7 ps         27.0 ps
+FEC clock, later           east output hold  140.1 ps        88.4 ps         59.3 ps
 =========================  ================  ==============  ==============  ==============
 
-The binding figures are at FF, where the FFE's clock may be at most 29.8 ps early and the
-FEC's at most 27.0 ps late (array run 003). The top's clock tree meets the specification's
-limits. Its insertion is 483.0 ps late-derated at SS against the 595 ps cap and its skew 30.1 ps
-over all 59,690 ``clk`` flops against 100 ps, with each tile's insertion at 162.0 ps and its port
-registers within 4.8 ps of their mean (clock insertion script, array run 004, on the flow's
-extraction). On sign-off's extraction the same script reads 550.9 ps and 47.4 ps (a probe, see
-Open items). At sign-off the tile's port registers sit within 7.1 ps of their mean (lane 005).
+The binding figures are at FF, where the FFE's clock may be at most 27.0 ps early and
+the FEC's at most 59.3 ps late. The top's clock tree meets the specification's limits.
+Its insertion is 566.1 ps late-derated at SS against the 595 ps cap and its skew 47.8 ps over
+all ``clk`` flops against 100 ps, with each tile's insertion at 161.4 ps and its port registers
+within 4.2 ps of their mean (clock insertion script, release 1.1 run, on the one extraction).
+The strip's flops come 6.9 ps after the tiles' registers at SS and 14.7 ps at FF (array run
+005). At sign-off the tile's port registers sit within 7.1 ps of their mean (lane run 006).
 
 Resets
 ------
@@ -292,16 +285,17 @@ power is left out.
 =================================  ==============  ==============  =====================
 figure                             tile            array           run
 =================================  ==============  ==============  =====================
-power on the workload              19.04 mW        313.8 mW        lane 005, array 004
-top's own logic                                    9.19 mW         array 004
-clock power, tile or top's logic   2.24 mW         1.98 mW         lane 005, array 004
-leakage, tile or top's logic       0.03 mW         0.03 mW         lane 005, array 004
-static IR drop, worst rail         0.41%           1.71% (VDD)     lane 005, array 004
-static IR drop, VDD, summed        2.13%                           IR-drop sum script
+power on the workload              19.04 mW        314.8 mW        lane 006, array 005
+top's own logic                                    10.24 mW        array 005
+clock power, tile or top's logic   2.24 mW         2.07 mW         lane 006, array 005
+leakage, tile or top's logic       0.03 mW         0.03 mW         lane 006, array 005
+static IR drop, worst rail         0.41% (VDD)     1.95% (VSS)     lane 006, array 005
+static IR drop, summed             2.27% (VSS)                     IR-drop sum script
 =================================  ==============  ==============  =====================
 
 The array's figure counts each of the 16 tiles with its own run's 19.04 mW. The summed drop of
-tile and top stays under the 3% per rail of the specification.
+tile and top stays under the 3% per rail of the specification; the top's own 1.95% on VSS is
+close to its 2% share, most of it at the strip's clock buffers beside the west margin.
 
 The 8-lane part
 ---------------
@@ -318,21 +312,12 @@ reads 8 in its ``LANES`` field. None of the top's files in this set serve it.
 Open items
 ----------
 
-Neither level is signed off. The closure's sign-off run gave SIGNOFF FAIL at both levels, and
-every project script passed. These items stand in the pending list or in the run's record.
+Both levels are signed off: release 1.1's run gave SIGNOFF PASS at both levels, and every project
+script passed. The pending list is empty. What remains:
 
-- The tile's locked goal ``tile_aspect`` computes ``height_um / width_um``, which sign-off does
-  not measure, so the item errors. The outline is 123.66 / 61.884 um = 1.998, inside 1.98 to
-  2.02. With the item listed, a second whole run of the tile gives SIGNOFF OPEN.
-- The top's ``levels`` check follows the tile's verdict. Its ``record`` check failed on the cell
-  area, which fell with the hold cells, and the record has been renewed from this layout.
-- Flat timing on sign-off's own extraction misses hold at FF by 10.3 ps on west inputs
-  (``ffe_data[822]`` into tile 2), where the project's flat timing on the flow's extraction
-  passes with +3.8 ps. Sign-off puts the strip's flops 30.1 ps after the tiles' registers at FF,
-  against 5.5 ps on the flow's extraction, and the top's repair pads the west inputs by the flow's
-  figure. Integration should time the array flat with sign-off's extraction before taking the
-  west budget as given.
-- The project's flat timing and clock insertion scripts read the flow's extraction, not
-  sign-off's. The set's parasitics are the flow's too, as the table above shows.
 - Six mutant survivors change no output under legal stimulus (design review, Surviving
-  mutants), and the sign-off command's proof step could not try the array's.
+  mutants), and the sign-off command's proof step declined the array's as too large.
+- The project's flat timing leaves the registers behind the clock gates untimed in ``shift``,
+  for the ``when`` condition described under Hand-off set; sign-off and the hand-off check time
+  them.
+- The top's static IR drop on VSS is 1.95% against its 2% share.

@@ -15,4 +15,6 @@ lane 004    dfe_lane   routed      +40.9      0          +8.5 (FF)   0         0
 array 003   dfe_array  routed      +75.2      0          +4.3 (FF)   0         0     22,811 cells
 lane 005    dfe_lane   routed      +40.9      0          +8.5 (FF)   0         0     as lane 004; views written with derates, ECO passed through
 array 004   dfe_array  routed      +56.9      0          +5.9 (FF)   0         0     21,028 cells, 3,812 hold cells
+lane 006    dfe_lane   routed      +40.9      0          +8.5 (FF)   0         0     as lane 004; parasitics and views from sign-off's extraction
+array 005   dfe_array  routed      +84.3      0          +8.4 (FF)   0         0     28,169 cells, 9,506 hold buffers; release 1.1
 ==========  =========  ==========  =========  =========  ==========  ========  ====  ============================================

@@ -11,30 +11,33 @@ and error counters.
 
 <img src="doc/images/dfe_lane.png" width="160" alt="routed dfe_lane tile"> <img src="doc/images/dfe_array.png" width="360" alt="south end of the routed dfe_array top"> <img src="doc/images/dfe_array_column.png" width="28" alt="whole column of the routed dfe_array top">
 
-The routed lane tile (lane run 005): input registers and slicers on the west, the selection
+The routed lane tile (lane run 006, the layout of lane runs 004 and 005): input registers and slicers on the west, the selection
 tree in the middle, decisions on the east, chain pins on the south and north edges. The south
-end of the routed top (array run 004): the strip of the top's own logic, tiles 0 and 1 above it,
+end of the routed top (array run 005): the strip of the top's own logic, tiles 0 and 1 above it,
 and the clock trunk in the west margin. The narrow picture beside it shows the whole top from
 the same run, with the 16 tiles in a column above the strip. The pictures are drawn from the
 routed layouts by `make lane-picture` and `make array-picture`.
 
-**Status: not signed off.** The closure's sign-off run (one `make signoff` from a fresh clone of
-commit 78fc927, [runs/closure_signoff.rst](runs/closure_signoff.rst)) gave SIGNOFF FAIL at both
-levels, and every project script passed. Release 1.0 is made from that run. The RTL is frozen at
-commit 2ae72f3 (specification, RTL freeze). What is open, each item also in
-[signoff/pending](signoff/pending):
+**Status: signed off.** One `make signoff` from a fresh clone of commit e26e0dd, with build/
+empty, 6 threads and the locked limits beside it, gave `SIGNOFF PASS dfe_lane` and `SIGNOFF
+PASS dfe_array`, and every project script passed (`checks: 9 passed, 0 failed`). Its record is
+[runs/release_1_1_signoff.rst](runs/release_1_1_signoff.rst). The RTL is frozen at commit
+2ae72f3 (specification, RTL freeze). [signoff/pending](signoff/pending) is empty. What stays
+open outside sign-off:
 
-- The tile's locked goal `tile_aspect` computes `height_um / width_um`, which sign-off does not
-  measure, so the item errors and the tile's verdict is FAIL (OPEN with the pending row, in a
-  second whole run of the same layout). The outline is 1.998, inside 1.98 to 2.02.
-- The top's `levels` check follows the tile's verdict, and its `record` check failed on the cell
-  area (2087.5 against 2211 um2 recorded from array run 003); the record is renewed, and no
-  whole run has been made since.
-- Flat timing on sign-off's own extraction misses hold at FF by 10.3 ps on west inputs. The
-  project's flat timing, on the flow's extraction, passes with +3.8 ps. Sign-off extracts the
-  top's wide M7 clock wires with about three times the flow's resistance.
 - Six mutant survivors that no legal input at the ports can tell apart (design review,
-  Surviving mutants). The command's proof step could not try them on the array.
+  Surviving mutants). The command's proof step declined to try the array's ("the design is too
+  large").
+- The top's static IR drop is 1.95% on VSS against its 2% share, with little margin for a
+  denser workload.
+
+## Release 1.1
+
+Release 1.1 is commit e26e0dd, built and judged by that run, with the hand-off set of
+`make handoff` from the same layouts. All timing of both levels, in the flow, the project's
+scripts, the hand-off set and sign-off, reads one extraction, and flat timing of the array
+passes on it. The work that led there is in
+[runs/array_005_extraction.rst](runs/array_005_extraction.rst).
 
 ## Release 1.0
 
@@ -45,32 +48,36 @@ the hand-off scripts, not the design or its flow.
 
 ## Targets and results
 
-All figures come from the closure's sign-off run (lane run 005, array run 004, commit 78fc927)
-unless the row says otherwise.
+All figures come from the release 1.1 sign-off run (one `make signoff` from a fresh clone of
+commit e26e0dd: lane run 006, array run 005) and the project scripts of that run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV | tile: setup +40.9 ps at SS, hold +8.5 ps at FF; top: setup +79.4 ps at SS, hold +5.7 ps at FF, routed and extracted, tiles by their views | sign-off |
-| flat timing of the array | setup and hold met at SS and FF in both modes | setup +35.1 ps at SS, hold +3.8 ps at FF on the flow's extraction; hold -10.3 ps at FF on sign-off's extraction (probe, listed) | flat timing script |
-| views against flat timing | within 10 ps on every tile boundary path | worst 2.7 ps over 92,160 pin slacks, SS and FF, both modes | model against flat script |
+| core clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV | tile: setup +40.9 ps at SS, hold +8.5 ps at FF; top: setup +84.3 ps at SS, hold +8.4 ps at FF, routed and extracted, tiles by their views | sign-off |
+| flat timing of the array | setup and hold met at SS and FF in both modes | setup +40.6 ps at SS, hold +8.4 ps at FF, in both modes, on sign-off's extraction | flat timing script |
+| one extraction | the flow's parasitics agree with sign-off's within 1% on the clock nets | 0 of 185 (tile) and 0 of 242 (top) clock nets and 0 of 64,616 signal nets differ | extraction script |
+| views against flat timing | within 10 ps on every tile boundary path | worst 3.2 ps over 92,160 pin slacks, SS and FF, both modes | model against flat script |
 | throughput | 50 symbols per cycle per lane, 800 for the array | 50 (tile bench), 800 (array bench) | sign-off bench check |
 | latency | at most 12 cycles, fixed | 6 cycles for every block | sign-off bench check |
-| tile clock insertion | at most 250 ps late-derated, spread under 80 ps | 154.0 ps nominal at SS, 162.0 ps derated, spread 18.0 ps | sign-off, clock insertion script |
-| tile port registers | within 25 ps of their mean | 7.1 ps (sign-off), 4.8 ps off the mean (script) | sign-off, clock insertion script |
-| block insertion and skew | at most 595 ps, skew within 100 ps | 483.0 ps late-derated at SS, skew 30.1 ps on the flow's extraction; 550.9 ps and 47.4 ps on sign-off's (probe) | clock insertion script |
-| tile size | about 24,000 cells, 2:1 outline at 52% | 25,646 cells routed, 61.884 x 123.66 um, 52.1% | sign-off, tile utilization script |
-| top's own logic | about 5,500 cells after synthesis (first estimate 11,000) | 5,537 after synthesis, 21,028 routed with port buffers and 3,812 hold cells | sign-off |
-| SLVT share | at most 32% of cells | 0% in the tile, 0.28% in the top (the trunk) | SLVT share script |
+| tile clock insertion | at most 250 ps late-derated, spread under 80 ps | 154.0 ps nominal at SS, 161.4 ps derated, spread 17.2 ps | sign-off, clock insertion script |
+| tile port registers | within 25 ps of their mean | 7.1 ps (sign-off), 4.2 ps off the mean (script) | sign-off, clock insertion script |
+| block insertion and skew | at most 595 ps, skew within 100 ps | 566.1 ps late-derated at SS, skew 47.8 ps | clock insertion script |
+| tile size | about 24,000 cells, 2:1 outline at 52% | 25,646 cells routed, 61.884 x 123.66 um (1.998), 52.1% | sign-off, tile utilization script |
+| top's own logic | about 5,500 cells after synthesis (first estimate 11,000) | 5,431 after synthesis, 28,169 routed with port buffers and 9,506 hold buffers | sign-off, flow logs |
+| SLVT share | at most 32% of cells | 0% in the tile, 0.21% in the top (the trunk) | SLVT share script |
 | layers | tile M1 to M6; top M1 to M7, M8 and M9 for power | tile signals on M2 to M6; top signals on M2 to M7 | sign-off routing check |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.41%, top 1.71%, sum 2.13% (VDD) | sign-off, IR-drop sum script |
-| power | | tile 19.04 mW, array 313.8 mW on the workload | sign-off |
-| tile sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, goals errors on `tile_aspect` (listed); 100% line and branch coverage, mutants 30 of 30 and 18 of 20 | sign-off |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, levels and record fail (listed); 99.4% lines and 98.2% branches, mutants 27 of 30 and 19 of 20 | sign-off |
-| project scripts | all pass | 8 of 8 pass | `make checks` |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.41%, top 1.95% (VSS), sum 2.27% (VSS) | sign-off, IR-drop sum script |
+| power | | tile 19.04 mW, array 314.8 mW on the workload | sign-off |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; 100% line and branch coverage, mutants 30 of 30 and 18 of 20 | sign-off |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass; 99.4% lines and 98.2% branches, mutants 27 of 30 and 19 of 20 | sign-off |
+| project scripts | all pass | 9 of 9 pass | `make checks` |
 
 The runs are in [runs/runs.rst](runs/runs.rst), with a record of each that decided something:
-the closure's in [runs/closure_signoff.rst](runs/closure_signoff.rst) and the diagnosis of the
-views and the port-budget reference in
+release 1.1's in [runs/release_1_1_signoff.rst](runs/release_1_1_signoff.rst), the one
+extraction, the strip's clock arm and the west hold allowance in
+[runs/array_005_extraction.rst](runs/array_005_extraction.rst), the closure's in
+[runs/closure_signoff.rst](runs/closure_signoff.rst) and the diagnosis of the views and the
+port-budget reference in
 [runs/array_004_views_and_reference.rst](runs/array_004_views_and_reference.rst).
 
 ## Building
@@ -84,13 +91,13 @@ wanted; every result is rebuilt from committed files.
 |---|---|
 | `make lane-all` | the tile from RTL to GDS, views, equivalence and checks |
 | `make array-all` | the top from RTL to GDS against the tile's views, with its picture |
-| `make checks` | the project's own scripts: tile utilization, SLVT share, clock insertion, flat timing, model against flat timing, IR-drop sum, scan shift, four-state simulation |
+| `make checks` | the project's own scripts: extraction against sign-off's, tile utilization, SLVT share, clock insertion, flat timing, model against flat timing, IR-drop sum, scan shift, four-state simulation |
 | `make checks-selftest` | each of those scripts run on a bad input, which it must refuse |
 | `make signoff` | every level from the committed files to GDS, the ECO stage included, the sign-off command on each level, then `make checks` |
 | `make handoff` | the set for chip integration in `build/handoff/` (views, layouts, netlists, parasitics and resolved constraints of both levels, with a manifest), read back against sign-off's slacks (`make handoff-check-selftest` shows the check refusing bad constraints) |
 | `make ci` | the CI steps: bench, coverage and mutants of both levels, the array bench at 8 lanes, the tile's flow with its checks and equivalence, the top through placement, early sign-off of both levels |
-| `signoff run signoff/dfe_lane.toml` | the tile's whole sign-off run (about 30 minutes) |
-| `signoff run signoff/dfe_array.toml` | the top's whole sign-off run (about 95 minutes, most of it DRC) |
+| `signoff run signoff/dfe_lane.toml` | the tile's whole sign-off run (9 minutes at 6 jobs in release 1.1's run) |
+| `signoff run signoff/dfe_array.toml` | the top's whole sign-off run (53 minutes at 6 jobs in release 1.1's run, most of it DRC) |
 
 The test command is `bash .ci/run`, which installs what it needs and runs `make ci` (16.5 minutes
 in a clean clone with an empty HOME on 15 cores, beside other builds). The function steps run
