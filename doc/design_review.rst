@@ -30,7 +30,7 @@ First review
      - Port registers spread over the tile's 80 ps window miss sign-off's 47 ps limit on port registers.
      - The tile's port registers are balanced as one group within 25 ps of their mean.
      - Sign-off clocks check on the tile; the spread printed by the insertion script.
-     - Passes: 7.1 ps port-register skew at sign-off (lane run 004), 4.8 ps off the mean in the script.
+     - Passes: 7.1 ps port-register skew at sign-off (lane runs 004 to 006), 4.2 ps off the mean in the script (release 1.1 sign-off run).
    * - R3
      - high
      - A register reset alone lets a late completion acknowledge the next transfer; a core reset returns reset data.
@@ -122,10 +122,11 @@ Surviving mutants
 -----------------
 
 The sign-off mutant check passes at both levels with the survivors below (closure's sign-off
-run: tile 30 of 30 and 18 of 20, array 27 of 30 and 19 of 20). The command's proof step, which
-replaces a survivor that changes no output under any inputs, did not try the array's
-survivors: run alone at 4 jobs it flattened the array (16.4 GB) and then declined the proof as
-too large, and in the closure's run it was killed by memory. Each survivor was
+run and release 1.1's: tile 30 of 30 and 18 of 20, array 27 of 30 and 19 of 20). The command's
+proof step, which replaces a survivor that changes no output under any inputs, did not try the
+array's survivors: run alone at 4 jobs it flattened the array (16.4 GB) and then declined the
+proof as too large, in the closure's run it was killed by memory, and in release 1.1's run it
+declined again ("the design is too large"). Each survivor was
 built as a copy of the RTL with its single change and simulated beside the unmutated RTL on the
 same stimulus, with every output compared in every cycle, valid or not, from the end of the
 first reset. The tile was driven for 200,000 to 1,000,000 cycles a run with resets of 4 to 12
