@@ -99,8 +99,8 @@ wanted; every result is rebuilt from committed files.
 | `signoff run signoff/dfe_lane.toml` | the tile's whole sign-off run (9 minutes at 6 jobs in release 1.1's run) |
 | `signoff run signoff/dfe_array.toml` | the top's whole sign-off run (53 minutes at 6 jobs in release 1.1's run, most of it DRC) |
 
-The test command is `bash .ci/run`, which installs what it needs and runs `make ci` (16.5 minutes
-in a clean clone with an empty HOME on 15 cores, beside other builds). The function steps run
+The test command is `bash .ci/run`, which installs what it needs and runs `make ci` (11 minutes
+in a clean clone of commit 07970c4 with an empty HOME on 15 cores, `ci: 9 passed, 0 failed`). The function steps run
 beside the flow steps, at thread and job counts that fit the machine together.
 
 The sign-off command checks everything except what the project's own scripts cover. Where an
