@@ -10,7 +10,10 @@ SYNTH_VERSION = $(SYNTH_EXE) --version
 
 # place and route: OpenROAD's command line and Tcl, one session a stage
 pnr_run = $(PNR_EXE) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
-PNR_VERSION = $(PNR_EXE) --version
+# hold repair pads only the ends under the margin, and keeps nothing in hand at the others
+PNR_HOLD_REPAIR_OPTIONS ?= -hold_missed_only
+export PNR_HOLD_REPAIR_OPTIONS
+PNR_VERSION = $(PNR_EXE) --version; echo 'hold repair options: $(PNR_HOLD_REPAIR_OPTIONS)'
 
 # extraction of routed layouts: the open extractor, the one that sign-off runs, in a session of
 # its own on a stage's DEF (flow/common/extraction.tcl); the router's own extraction disagreed
