@@ -143,6 +143,15 @@ check-flat_timing-selftest:
 	@grep -E '^FAIL' $(CHECKS_BUILD)/selftest/flat_timing/check.log
 	@$(call expect_refusal,tests/cases/flat_timing_heavy_wires,$(CHECKS_BUILD)/selftest/flat_timing/check.log)
 	@echo "flat_timing: the check refused the heavy wires"
+	@mkdir -p $(CHECKS_BUILD)/selftest/flat_timing/stopped_gates
+	@$(call tile_env,$(TILE_SPEF)) CHECK_RESULTS=$(CHECKS_BUILD)/selftest/flat_timing/stopped_gates \
+	    CHECK_MODE=shift CHECK_CORNER=ff CHECK_SDC=constraints/dfe_lane_shift.sdc \
+	    CHECK_EXTRA_SDC=tests/cases/flat_timing_stopped_gates/stop_gates.sdc \
+	    $(call pnr_run,scripts/flat_timing.tcl,$(CHECKS_BUILD)/selftest/flat_timing/stopped_gates/shift.ff.log)
+	@! CHECK_STAGE=summary CHECK_RESULTS=$(CHECKS_BUILD)/selftest/flat_timing/stopped_gates CHECK_MODES=shift \
+	    CHECK_CORNERS=ff tclsh scripts/flat_timing.tcl > $(CHECKS_BUILD)/selftest/flat_timing/stopped_gates/check.log
+	@$(call expect_refusal,tests/cases/flat_timing_stopped_gates,$(CHECKS_BUILD)/selftest/flat_timing/stopped_gates/check.log)
+	@echo "flat_timing: the check refused the clock gates that pass no clock"
 
 # the tiles as their views against the flat array, pin by pin, from one reference
 MODEL_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode).$(corner)))

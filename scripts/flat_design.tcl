@@ -118,3 +118,44 @@ proc write_pin_slacks {file corner} {
     close $out
     return $pins
 }
+
+
+# Clock pins of the registers behind the kit's clock gates, through the gates' clock buffers.
+proc gated_register_clock_pins {} {
+    set found {}
+    set todo {}
+    foreach cell [get_cells -hierarchical *] {
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            lappend todo [get_pins [get_full_name $cell]/GCLK]
+        }
+    }
+    while {[llength $todo]} {
+        set todo [lassign $todo pin]
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            set ref [get_property $cell ref_name]
+            if {[string match BUF* $ref]} {
+                lappend todo [get_pins [get_full_name $cell]/Y]
+            } elseif {[get_property $load is_register_clock]} {
+                lappend found $load
+            }
+        }
+    }
+    return $found
+}
+
+# Register clock pins whose register has no hold slack on any data pin (D or SI).
+proc untimed_registers {clock_pins} {
+    set found {}
+    foreach pin $clock_pins {
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        set timed 0
+        set data [get_pins -quiet [list $cell/D $cell/SI]]
+        foreach input $data {
+            set slack [get_property $input slack_min]
+            if {$slack ne "INF" && $slack < 1e6} { set timed 1 }
+        }
+        if {[llength $data] && !$timed} { lappend found [get_full_name $pin] }
+    }
+    return $found
+}

@@ -8,13 +8,34 @@ if {[check_setting CHECK_STAGE] ne "summary"} {
     set corner $::env(CHECK_CORNER)
     read_design $corner
     read_mode $::env(CHECK_SDC) $corner
+    # The kit's clock gates carry a condition on their clock arcs, under which a timer may pass
+    # no clock where the test enable is held high, as in shift. Every register behind a gate
+    # must be timed; other registers whose data no check reaches are named.
+    if {[check_setting CHECK_EXTRA_SDC] ne ""} {
+        source $::env(CHECK_EXTRA_SDC)
+    }
+    set gated [gated_register_clock_pins]
+    set unclocked [untimed_registers $gated]
+    set others [untimed_registers [all_registers -clock_pins -edge_triggered]]
+    set others [lmap pin $others { if {$pin in $unclocked} continue; set pin }]
+    puts "$mode $corner: [llength $gated] registers behind clock gates, [llength $unclocked] of them untimed[expr {[llength $unclocked] ? ", first [lrange $unclocked 0 4]" : ""}]"
+    puts "$mode $corner: [llength $others] other registers without a hold check on their data[expr {[llength $others] ? ": [join $others {, }]" : ""}]"
     file mkdir $results
     set out [open $results/$mode.$corner.txt w]
     foreach {side delay} {setup max hold min} {
         puts $out [list $side [worst_slack -$delay] [total_negative_slack -$delay]]
+    }
+    puts $out [list unclocked [llength $unclocked]]
+    foreach {side delay} {setup max hold min} {
         report_checks -path_delay $delay -group_path_count 5 -digits 1 > $results/$mode.$corner.$side.rpt
     }
     close $out
+    # the worst hold path from each port of CHECK_JSON_FROM to each of its ends, for the hold
+    # budget record
+    if {[check_setting CHECK_JSON_FROM] ne ""} {
+        report_checks -path_delay min -from [get_ports $::env(CHECK_JSON_FROM)] -group_path_count 100000 \
+            -endpoint_path_count 1 -format json > $results/$mode.$corner.ports.json
+    }
     puts "$mode $corner: timed"
     exit 0
 }
@@ -32,6 +53,10 @@ foreach mode $::env(CHECK_MODES) {
         set figures {}
         while {[gets $stream line] >= 0} {
             lassign $line side wns tns
+            if {$side eq "unclocked"} {
+                if {$wns > 0} { lappend failing "$mode $corner: $wns registers behind clock gates untimed" }
+                continue
+            }
             dict set figures $side [list $wns $tns]
             if {$wns < 0} {
                 lappend failing [format "%s %s %s WNS %.1f ps TNS %.1f ps" $mode $corner $side $wns $tns]
