@@ -394,6 +394,7 @@ ci-array-lanes8-selftest:
 
 # the project's own sign-off scripts
 -include scripts/checks.mk
+include scripts/hold_budget.mk
 
 # the hand-off set for chip integration
 -include flow/handoff/handoff.mk
