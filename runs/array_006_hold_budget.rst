@@ -1,5 +1,5 @@
-Hold budget across the tile boundary
-====================================
+Array 006 and lane 007: one hold budget across the tile boundary
+================================================================
 
 Release 1.1 (commit e26e0dd) was signed off with 41,202 hold buffers in the array: 1,981 in
 each of the 16 tiles and 9,506 in the top, about a tenth of its 438,505 placed cells. This
