@@ -36,6 +36,7 @@ LANE_SETTINGS = flow/lane/settings.tcl flow/lane/common.tcl
 # shared by both levels: the extraction of routed wires, and the ECO stage's procedures
 FLOW_EXTRACTION = flow/common/extraction.tcl flow/common/extract_def.tcl
 FLOW_ECO = flow/common/eco.tcl
+FLOW_PORT_HOLD = flow/common/port_hold.tcl
 
 # Synthesis and repair share one cell set: no scan flop or clock gate is added, and flops
 # without a scan twin, latches and the platform's thin cells stay barred.
@@ -201,7 +202,7 @@ lane-check-selftest: $(LANE_BUILD)/3_place.odb
 LANE_LAYOUT = flow/lane/timing.tcl flow/check/stage.tcl
 
 $(LANE_BUILD)/4_cts.sha: $(LANE_BUILD)/3_place.odb FORCE
-	$(call hash_inputs,$< $(LANE_SDC) $(LANE_SETTINGS) $(LANE_LAYOUT) flow/lane/4_cts.tcl,$(PNR_VERSION))
+	$(call hash_inputs,$< $(LANE_SDC) $(LANE_SETTINGS) $(LANE_LAYOUT) $(FLOW_PORT_HOLD) flow/lane/4_cts.tcl,$(PNR_VERSION))
 
 $(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/4_cts.sha
 	@echo "lane: clock tree"

@@ -44,6 +44,13 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 4000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
+# asynchronous resets
+# Each reset pin reaches only the first stage of its synchronizer, as in mission mode, and the
+# tester holds both resets high through the shift. The path keeps the port's bound of 40% of
+# the period and has no hold check.
+set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_core_reset_sync.first_stage*/D]
+set_false_path -hold -from [get_ports reg_rst_n] -to [get_pins u_reg_reset_sync.first_stage*/D]
+
 # crossings from reg_clk to clk
 # In shift the two clocks come from one tester pin, but their trees differ by some 200 ps,
 # so the request crossing would miss hold by that much. In mission mode these paths are

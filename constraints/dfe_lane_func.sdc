@@ -29,7 +29,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set_input_delay {*}$outside -max 420 $west_inputs
-set_input_delay {*}$outside -min 0 $west_inputs
+# The tile takes the west inputs' whole hold requirement at the array's pins, so their
+# earliest arrival is that much ahead of the array's budget of 0. Flat timing of the array
+# asks up to 32 ps more of each west input than the tile's own timing, for the 5% derates on
+# the top's clock trunk and the spread of the tiles' clock pins, less the top's port buffer
+# and wire (the specification's timing budgets).
+set_input_delay {*}$outside -min -34 $west_inputs
 set_output_delay {*}$outside -max 465 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 

@@ -1,4 +1,4 @@
-# hold accounting of both routed levels, for the hold budget record
+# hold accounting of both routed levels (array run 006)
 # make hold-budget writes build/hold_budget/report.txt from the layouts in LANE_BUILD and
 # ARRAY_BUILD. It is a report, not a check, and runs outside CI and sign-off.
 HOLD_BUILD ?= build/hold_budget

@@ -34,17 +34,17 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 set ::flow_setup_corner [lindex $repair_corners 0]
 read_sdc_strictly $constraints
-balance_strip [lindex $repair_corners 0]
+balance_strip [lindex $repair_corners end]
 read_sdc_strictly $constraints
 report_clock_tree $reports/4_cts_tree.txt $repair_corners
 report_slack $reports/4_cts_tree_slack.txt {*}$repair_corners
 
 # repair at both corners
-tighten_west_hold
+tighten_port_hold
 global_route -start_incremental
 unset_dont_use $hold_cells
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin_cts {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -16,15 +16,13 @@ set ::flow_scan_free 1
 set ::clock_tree_built 1
 set ::flow_setup_corner [lindex $repair_corners 0]
 
-# What the top's ECO takes from the shared procedures. Its hold check takes the west inputs'
-# hold as early as the routing stage's repair does, so that the loss from global to detailed
-# routes on those inputs is repaired here: on sign-off's extraction it left five west inputs
-# up to 2.6 ps short in flat timing at FF, while the top passed with its views.
+# what the top's ECO takes from the shared procedures
 set eco_dir $out_dir
 set eco_lefs [concat [list $tech_lef] $cell_lefs [list $lane_lef]]
+set eco_hold_margin $hold_margin_eco
 proc eco_read_constraints {} {
     read_sdc_strictly $::constraints
-    tighten_west_hold
+    tighten_port_hold
 }
 
 eco_extract_and_time
@@ -41,7 +39,7 @@ remove_fillers
 set old_cells [eco_cells]
 set old_nets [eco_net_pins]
 global_route -start_incremental
-eco_repair $before [list $setup_margin $hold_margin] {} -hold_missed_only
+eco_repair $before [list $setup_margin $hold_margin_eco] {} $hold_repair_options
 eco_legalize $old_cells
 set routes [eco_reroute $old_nets $reports]
 

@@ -23,10 +23,10 @@ report_clock_tree $reports/5_global_clock.txt $repair_corners
 report_slack $reports/5_global_slack.txt {*}$repair_corners
 
 # repair on the global routes
-tighten_west_hold
+tighten_port_hold
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin_route {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -75,31 +75,50 @@ set trunk_offset 3.24
 set trunk_rule {-spacing {M2:M5 0.3 M7 0.096}}
 # The strip's arm leaves the trunk at the branch of lanes 0 to 7 and has a repeater for every
 # lane pitch that it spans but one, since the tap at its end costs a stage that a tile's pin
-# buffer, next to its last repeater, does not (array run 005).
+# buffer, next to its last repeater, does not (array run 005). With one repeater fewer the
+# strip's flops came later, not earlier: 47 ps after the tiles' registers at FF on the clock
+# tree stage's global routes, against 30 ps (array run 006).
 set strip_branch_lanes 8
 set strip_arm_extra -1
 set clock_layers M6-M7
 # The tree builder takes its skew and slew limits in ns. A slew of 75 ps at SS keeps the
-# clock pins under 60 ps at TT.
-set tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# clock pins under 60 ps at TT. With BUFx8 as the smallest buffer the strip's tree came a
+# level deeper, its latest flop at 595.7 ps late at SS against the 595 ps cap, and from
+# BUFx12f up at 589.2 ps (array run 006).
+set tree_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set strip_max_skew 0.020
 set clock_sink_slew 0.075
 set strip_delay_buffer BUFx4_ASAP7_75t_L
+# A delay buffer goes in only where the strip is short by more than this, about half the
+# buffer's delay at FF.
+set strip_balance_step 6
 set gate_buffer BUFx12f_ASAP7_75t_L
 
 # repair
 # Hold repair may also use the delay cells, which the bar on thin cells keeps out. It pads
 # only the ends that miss the margin: left to itself it also pads those that meet it, which
 # took over 5,000 delay cells in the east margin.
+# Each stage's hold margin is the loss of hold slack at FF from that stage's estimate to the
+# final extraction, at the 95th percentile over the ends that no later stage touched, on
+# release 1.1's top: 1.5 ps from the clock tree stage's global routes and 1.7 ps from the
+# routing stage's (array run 006). The ends beyond it are left to the next stage. The
+# ECO times on sign-off's extraction with both corners in one session, which put the
+# reference up to 1.1 ps off sign-off's.
+# The top's views count its port budgets from the strip's flops, while flat timing counts them
+# from every flop and so from the tiles' registers. Repair and the ECO's hold check take the
+# east outputs' hold earlier where flat timing is the stricter: by the strip's offset from
+# the tiles' registers at the hold corner, measured on the built tree, and by the views'
+# error on a tile boundary path, 3.2 ps in array run 005, rounded up. The tile takes the
+# west inputs' whole requirement (the specification's timing budgets).
+set views_error 4
 set setup_margin 10
-set hold_margin 8
-# Repair takes the west inputs' hold this much earlier than the constraints do, in the routing
-# stage and in the ECO's hold check. Flat timing counts the port budgets from the mean arrival
-# over every flop, and so from the tiles' registers, which come 15.5 ps before the strip's
-# flops at FF on sign-off's extraction, and the views differ from flat timing by up to 3.2 ps
-# on a tile boundary path (array run 005): 18.7 ps, rounded up.
-set west_hold_allowance 19
+set hold_margin_cts 2
+set hold_margin_route 2
+set hold_margin_eco 2
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The router's own options for hold repair come from the tool settings (tools/), and may be
+# none.
+set hold_repair_options [expr {[info exists ::env(PNR_HOLD_REPAIR_OPTIONS)] ? $::env(PNR_HOLD_REPAIR_OPTIONS) : ""}]
 
 # routing
 # Detailed routing starts only with no overflow and with setup at SS within this much of

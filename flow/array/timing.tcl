@@ -53,9 +53,8 @@ proc clock_summary {corner} {
     dict create tiles $tiles inner $inner strip $strip register $register
 }
 
-# Moves the strip's tree later until its flops reach the tiles' inner registers, by buffers
-# ahead of the strip's tap. A buffer adds about 27 ps at SS, so one goes in only where the
-# strip is more than half that short.
+# Moves the strip's tree later until its flops reach the tiles' inner registers at one corner,
+# by buffers ahead of the strip's tap, while the strip is short by more than a step.
 proc balance_strip {corner} {
     set block [ord::get_db_block]
     set tap [lindex [lmap iterm [$::strip_tap getITerms] { if {[$iterm isOutputSignal]} { $iterm getInst } else continue }] 0]
@@ -67,7 +66,7 @@ proc balance_strip {corner} {
         set short [expr {$tiles + [dict get $summary inner] - $strip}]
         puts [format "strip: flops %.1f ps after the tile pins, %.1f short of the tiles' inner registers" \
             [expr {$strip - $tiles}] $short]
-        if {$short < 14 || $added >= 8} break
+        if {$short < $::strip_balance_step || $added >= 8} break
 
         # The trunk is under dont_touch, so the tap and its feed are freed for the edit.
         global_route -start_incremental
@@ -167,9 +166,23 @@ proc report_slack {file setup_corner hold_corner} {
     close $in
 }
 
-# repair and the ECO's hold check only: the west inputs' earliest arrival moved ahead by the
-# allowance
-proc tighten_west_hold {} {
-    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::west_hold_allowance}] \
-        [get_ports {ffe_valid[*] ffe_data[*]}]
+# The strip's flops after the tiles' registers at one corner, in ps
+proc strip_offset {corner} {
+    set summary [clock_summary $corner]
+    set tiles [mean [lmap entry [dict get $summary tiles] { lindex $entry 0 }]]
+    set strip [mean [lmap entry [dict get $summary strip] { lindex $entry 0 }]]
+    expr {$strip - $tiles - [dict get $summary inner]}
+}
+
+# Repair and the ECO's hold check only: the east outputs' earliest required time moved back by
+# what flat timing may ask beyond the views. A strip later than the tiles' registers makes
+# the views the stricter on the east outputs, and one earlier flat timing, by the offset,
+# and the views may differ from flat timing by their error besides. The west inputs need no
+# such term, since the tile takes their whole requirement.
+proc tighten_port_hold {} {
+    set offset [strip_offset [lindex $::repair_corners end]]
+    set east [expr {max(0.0, $::views_error - $offset)}]
+    set_output_delay {*}[at_mean_arrival clk] -min [expr {-$east}] [get_ports {fec_valid[*] fec_data[*]}]
+    puts [format "port hold: strip %.1f ps after the tiles' registers at %s; east outputs %.1f ps earlier" \
+        $offset [lindex $::repair_corners end] $east]
 }

@@ -43,12 +43,15 @@ proc eco_measure {} {
             [sta::max_fanout_violation_count]]
 }
 
-# whether one kind of check fails: setup, hold or electrical
+# Whether one kind of check fails: setup, hold or electrical. Hold fails under the ECO's
+# hold margin (::eco_hold_margin, 0 if unset), which covers what the session's timing may
+# differ from sign-off's, so that a layout that passes here by less is still repaired.
 proc eco_fails {measured kind} {
     if {$kind eq "electrical"} {
         return [expr {[tcl::mathop::+ {*}[dict get $measured electrical]] > 0}]
     }
-    expr {[lindex [dict get $measured $kind] 0] < 0}
+    set floor [expr {$kind eq "hold" && [info exists ::eco_hold_margin] ? $::eco_hold_margin : 0}]
+    expr {[lindex [dict get $measured $kind] 0] < $floor}
 }
 
 proc eco_broken {measured} {

@@ -23,7 +23,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_connect
 

@@ -1,6 +1,7 @@
 source flow/lane/common.tcl
 source flow/lane/timing.tcl
 source flow/check/stage.tcl
+source flow/common/port_hold.tcl
 open_corners 3_place $repair_corners
 read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -21,7 +22,8 @@ report_clock_and_slack $repair_corners $build/reports/4_cts_tree.txt
 # repair
 unset_dont_use $hold_cells
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+size_port_buffers_for_hold [get_ports $hold_sized_ports] [lindex $repair_corners end] $hold_margin_cts $hold_cells
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin_cts {*}$hold_repair_options
 detailed_placement
 global_connect
 

@@ -13,6 +13,7 @@ file mkdir $reports
 # what the tile's ECO takes from the shared procedures
 set eco_dir $build
 set eco_lefs [concat [list $tech_lef] $cell_lefs]
+set eco_hold_margin $hold_margin_eco
 proc eco_read_constraints {} {
     read_constraints_on_tree
 }
@@ -31,7 +32,7 @@ remove_fillers
 set old_cells [eco_cells]
 set old_nets [eco_net_pins]
 global_route -start_incremental
-eco_repair $before [list $setup_margin $hold_margin] {} {}
+eco_repair $before [list $setup_margin $hold_margin_eco] {} $hold_repair_options
 eco_legalize $old_cells
 set routes [eco_reroute $old_nets $reports]
 

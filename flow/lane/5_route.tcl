@@ -46,7 +46,7 @@ report_clock_and_slack $repair_corners $reports/5_global_route.txt
 # repair on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin_route {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -100,11 +100,24 @@ set port_register_inputs {ffe_* req_in_* frame_in rsp_in_* rpt_in_* rst_in_n}
 set port_register_outputs {fec_* req_out_* frame_out rsp_out_* rpt_out_* rst_out_n}
 
 # repair
-# Hold repair may also use the delay cells, which the bar on thin cells keeps out. A west
-# input needs about 30 ps at FF, which takes three buffers or one delay cell.
+# Each stage's hold margin is the loss of hold slack at FF from that stage's estimate to the
+# final extraction, at the 95th percentile over the ends that no later stage touched, on
+# release 1.1's tile: 2.0 ps from the clock tree stage's placement estimates and 2.4 ps from
+# the global routes (lane run 007). The ends beyond it are left to the next stage. The
+# ECO times on sign-off's extraction, but with both corners in one session, which put the
+# reference up to 1.6 ps off sign-off's. Placement repairs setup alone, since hold before
+# the tree is measured on ideal clocks.
 set setup_margin 10
-set hold_margin 10
+set hold_margin_cts 2
+set hold_margin_route 3
+set hold_margin_eco 2
+# Hold repair may also use the delay cells, which the bar on thin cells keeps out. The input
+# ports' buffers take the delay cell that their hold needs, smallest first.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The router's own options for hold repair come from the tool settings (tools/), and may be
+# none.
+set hold_repair_options [expr {[info exists ::env(PNR_HOLD_REPAIR_OPTIONS)] ? $::env(PNR_HOLD_REPAIR_OPTIONS) : ""}]
+set hold_sized_ports {ffe_* req_in_* frame_in rsp_in_* rpt_in_* rst_in_n scan_in*}
 
 # scan
 set scan_chains 16
