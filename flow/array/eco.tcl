@@ -22,7 +22,7 @@ set eco_lefs [concat [list $tech_lef] $cell_lefs [list $lane_lef]]
 set eco_hold_margin $hold_margin_eco
 proc eco_read_constraints {} {
     read_sdc_strictly $::constraints
-    tighten_port_hold
+    tighten_port_hold 1
 }
 
 eco_extract_and_time

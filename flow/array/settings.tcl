@@ -109,7 +109,9 @@ set gate_buffer BUFx12f_ASAP7_75t_L
 # east outputs' hold earlier where flat timing is the stricter: by the strip's offset from
 # the tiles' registers at the hold corner, measured on the built tree, and by the views'
 # error on a tile boundary path, 3.2 ps in array run 005, rounded up. The tile takes the
-# west inputs' whole requirement (the specification's timing budgets).
+# west inputs' whole requirement (the specification's timing budgets), so only the ECO, on
+# sign-off's extraction, holds the west inputs to the same rule, as a guard against a tree
+# that asks more of them than the tile's 34 ps.
 set views_error 4
 set setup_margin 10
 set hold_margin_cts 2
