@@ -186,3 +186,40 @@ proc check_strip_chains {first_tile} {
     if {$seen != $flops} { error "check: the scan chains hold $seen of the $flops scan flops" }
     puts "check: $chains scan chains hold all $flops strip flops in order"
 }
+
+# Signal ports whose net meets any cell other than a buffer, tiles included. Clock ports feed
+# their trees.
+proc bare_ports {} {
+    set bare {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach iterm [$net getITerms] {
+            set cells [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]]
+            if {![llength $cells] || ![get_property [lindex $cells 0] is_buffer]} {
+                lappend bare $net
+                break
+            }
+        }
+    }
+    return $bare
+}
+
+# A port that a repair left meeting logic gets a buffer again, since every port that switches
+# needs one. The routing stage's setup repair took the buffer of core_rst_n away (array run
+# 006). The buffer drives all that the port drove, or feeds the port from its driver.
+proc buffer_bare_ports {cell} {
+    set nets [bare_ports]
+    foreach net $nets {
+        insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer -net_name port_buffer
+    }
+    puts "check: [llength $nets] ports buffered again[expr {[llength $nets] ? ": [join [lmap net $nets { $net getName }] {, }]" : ""}]"
+}
+
+proc check_port_buffers {} {
+    set nets [bare_ports]
+    if {[llength $nets]} {
+        error "check: [llength $nets] ports meet logic with no buffer between: [join [lmap net [lrange $nets 0 9] { $net getName }] {, }]"
+    }
+    puts "check: every port meets buffers alone"
+}

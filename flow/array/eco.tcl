@@ -40,6 +40,7 @@ set old_cells [eco_cells]
 set old_nets [eco_net_pins]
 global_route -start_incremental
 eco_repair $before [list $setup_margin $hold_margin_eco] {} $hold_repair_options
+buffer_bare_ports $port_buffer
 eco_legalize $old_cells
 set routes [eco_reroute $old_nets $reports]
 
@@ -48,6 +49,7 @@ filler_placement $fill_cells
 global_connect
 check_legal_placement
 check_supply_pins
+check_port_buffers
 save_stage 5_eco
 
 # cells inserted and resized, and timing again on the new wires

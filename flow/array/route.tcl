@@ -27,6 +27,7 @@ tighten_port_hold
 global_route -start_incremental
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin_route {*}$hold_repair_options
+buffer_bare_ports $port_buffer
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repaired.rpt
 estimate_parasitics -global_routing
@@ -46,5 +47,6 @@ filler_placement $fill_cells
 global_connect
 check_legal_placement
 check_supply_pins
+check_port_buffers
 
 save_stage 5_route
