@@ -46,10 +46,18 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # asynchronous resets
 # Each reset pin reaches only the first stage of its synchronizer, as in mission mode, and the
-# tester holds both resets high through the shift. The path keeps the port's bound of 40% of
-# the period and has no hold check.
-set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_core_reset_sync.first_stage*/D]
-set_false_path -hold -from [get_ports reg_rst_n] -to [get_pins u_reg_reset_sync.first_stage*/D]
+# tester holds both resets high through the shift. The path is bounded to one shift period,
+# the outside delay included, and has no hold check. Once the tree is built, the outside delay
+# counts from the mean latency, which the bound leaves out, so the bound grows by that mean.
+set latency_corner [expr {[info exists ::flow_setup_corner] ? $::flow_setup_corner : ""}]
+set core_reset_stage [get_pins u_core_reset_sync.first_stage*/D]
+set_max_delay [expr {10000 + [mean_clock_arrival clk $latency_corner]}] -ignore_clock_latency \
+    -from [get_ports core_rst_n] -to $core_reset_stage
+set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_stage
+set register_reset_stage [get_pins u_reg_reset_sync.first_stage*/D]
+set_max_delay [expr {10000 + [mean_clock_arrival reg_clk $latency_corner]}] -ignore_clock_latency \
+    -from [get_ports reg_rst_n] -to $register_reset_stage
+set_false_path -hold -from [get_ports reg_rst_n] -to $register_reset_stage
 
 # crossings from reg_clk to clk
 # In shift the two clocks come from one tester pin, but their trees differ by some 200 ps,

@@ -1,31 +1,31 @@
 name,figure,value
 dfe_array,bench_latency_cycles,6
 dfe_array,bench_symbols_per_cycle,800
-dfe_array,cell_area_um2,2652.47
+dfe_array,cell_area_um2,2179.59
 dfe_array,core_area_um2,173411
 dfe_array,die_area_um2,173455
-dfe_array,excepted_endpoints,254
-dfe_array,exceptions,22
-dfe_array,hold_slack_ns,0.008434
-dfe_array,max_delays_ns,10.6278
+dfe_array,excepted_endpoints,258
+dfe_array,exceptions,26
+dfe_array,hold_slack_ns,0.004243
+dfe_array,max_delays_ns,31.3889
 dfe_array,period_ns,0.941
-dfe_array,power_mw,314.819
-dfe_array,setup_slack_ns,0.084305
-dfe_array,synth_cells,5431
+dfe_array,power_mw,311.854
+dfe_array,setup_slack_ns,0.072418
+dfe_array,synth_cells,5491
 dfe_array,timed_endpoints,24116
-dfe_array,wire_length_um,189711
+dfe_array,wire_length_um,191031
 dfe_lane,bench_latency_cycles,6
 dfe_lane,bench_symbols_per_cycle,50
-dfe_lane,cell_area_um2,3740.75
+dfe_lane,cell_area_um2,3706.34
 dfe_lane,core_area_um2,7256.47
 dfe_lane,die_area_um2,7652.58
 dfe_lane,excepted_endpoints,0
 dfe_lane,exceptions,2
-dfe_lane,hold_slack_ns,0.008468
+dfe_lane,hold_slack_ns,0.002605
 dfe_lane,period_ns,0.941
-dfe_lane,power_mw,19.0365
-dfe_lane,setup_slack_ns,0.040869
+dfe_lane,power_mw,18.8951
+dfe_lane,setup_slack_ns,0.03966
 dfe_lane,synth_cells,22443
 dfe_lane,tile_aspect,1.99825
 dfe_lane,timed_endpoints,15158
-dfe_lane,wire_length_um,156275
+dfe_lane,wire_length_um,156174
