@@ -1,7 +1,8 @@
 Egeria-DFE design review
 ========================
 
-The plan was reviewed twice by reading it against the requirements, before any RTL was written.
+The plan was reviewed twice by reading it against the requirements, before any RTL was written,
+and the hold budget of release 1.2, which changed the timing budgets, was reviewed the same way.
 Each row gives the failing case that was shown, its severity, the fix that the specification now
 carries, and the test or run that covers it. The status says whether that test or run has been
 run on the design as it stands, and with what result.
@@ -117,6 +118,44 @@ Second review
      - Views written with ``scan_en`` free, so both functional and scan arcs exist; every ``scan_in`` must have setup and hold arcs.
      - Check of the views for arcs on every ``scan_in``; flat comparison in both modes.
      - The views check passes (16 scan inputs with setup and hold at each corner), and the flat comparison passes in both modes as for R10.
+
+Third review: the hold budget
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 25 25 22 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - H1
+     - medium
+     - The tile's -34 ps covers the worst lane of one clock tree with 2 ps to spare. A rebuilt top whose lane pin comes 14 ps later, inside the 20 ps matching of the tile pins, asks 46 ps of that lane, and neither the top's repair nor its sign-off through the views sees the miss.
+     - The top's ECO, on sign-off's extraction, holds the west inputs to what flat timing asks beyond the views, the strip's offset and the views' error; the specification's derivation rests on the measured figure at FF and names the build it came from.
+     - The flat timing script; the ECO's hold check.
+     - Passes: flat timing hold +2.2 ps at FF, west inputs at +8.1 ps at least (array run 006).
+   * - H2
+     - medium
+     - The skew argument covered tile to tile only. The strip's flops come 29 ps after the tiles' registers at SS, so a tile spread of 70 ps, inside its 80 ps, would put the block's skew over 100 ps.
+     - The block's skew is measured over every flop, strip included, by the project's clock insertion script, and the specification says so.
+     - The clock insertion script.
+     - Passes: 73.1 ps (array run 006).
+   * - H3
+     - low
+     - Chain and scan hops are repaired through the views with margins at the measured loss, so a hop can end at 0 ps in the views and some ps below in flat timing, within the 10 ps agreement.
+     - None in the repair: flat timing is the pass criterion on every boundary path, hops included, and the views' error is bounded by the comparison.
+     - The flat timing script; the model against flat timing script.
+     - Passes: flat timing hold +2.2 ps, views within 2.9 ps (array run 006).
+   * - H4
+     - low
+     - The specification cited one run both for a top without west padding and for one with it, and its sizes still gave the hold buffers of the west allowance.
+     - The figure names build A1 of array run 006 and is a difference in slack over the same paths; the sizes give array run 006's hold buffers.
+     - Reading of the specification.
+     - Fixed in the text.
 
 Surviving mutants
 -----------------

@@ -48,7 +48,9 @@ An OpenSTA-based timer then passes no clock through a gate whose ``SE`` is held 
 ``shift`` the registers behind those gates (35 in the top, 30 in each tile) are left
 untimed. Sign-off and the hand-off check read the sequential Liberty with that condition
 removed from the gates' ``CLK`` to ``GCLK`` arcs, and integration must do the same in such a
-timer.
+timer. The router's timer, which runs the project's flat timing, passes the clock through
+those gates: all 28,691 registers behind the array's gates have hold checks there in both
+modes, and the flat timing script fails on any that has none.
 
 Checks of the views
 -------------------
@@ -107,8 +109,8 @@ Checks of the views
      - array 005 sign-off
      - passed
 
-The views check reads a clock-to-output of 270.8, 194.9 and 151.8 ps and a clock latency of
-150.5, 110.7 and 89.3 ps at SS, TT and FF (lane 006 views, written on sign-off's extraction). The views are written with the
+The views check reads a clock-to-output of 267.9, 193.3 and 150.7 ps and a clock latency of
+148.1, 109.0 and 88.2 ps at SS, TT and FF (lane 007 views, written on sign-off's extraction). The views are written with the
 tile's derates in force, which the writer applies to the setup and hold arcs alone, and the top
 derates the tile instances like any cell, which scales the arcs to the outputs (specification,
 Timing views of the tile).
@@ -309,6 +311,13 @@ resolved constraints and neighbours' window, since the port budgets count from t
 of its own tree. Its chains run through 8 tiles, about 1,900 flops each, and its ``ID`` register
 reads 8 in its ``LANES`` field. None of the top's files in this set serve it.
 
+The tile's constraints take its west inputs' earliest arrival 34 ps ahead of the array's
+budget of 0, because the tile takes the west inputs' whole hold requirement (specification,
+Timing budgets): the 16-lane top's trunk asks up to 32.0 ps of a west input beyond the tile's
+own timing, and its repair pads no west input. A top with a shorter trunk, as the 8-lane
+part's, asks less, but its own flat timing of the west inputs must show it, since its views
+count from its strip's flops.
+
 Open items
 ----------
 
@@ -317,7 +326,4 @@ script passed. The pending list is empty. What remains:
 
 - Six mutant survivors change no output under legal stimulus (design review, Surviving
   mutants), and the sign-off command's proof step declined the array's as too large.
-- The project's flat timing leaves the registers behind the clock gates untimed in ``shift``,
-  for the ``when`` condition described under Hand-off set; sign-off and the hand-off check time
-  them.
 - The top's static IR drop on VSS is 1.95% against its 2% share.

@@ -253,10 +253,10 @@ chain master, when a write is granted. Reports from every lane arrive one at a t
 report bus from tile 0, so each error counter is one 32-bit saturating adder of a 10-bit count
 behind a clock gate. Synthesis of the top against the routed tile's views gave 5,537 cells
 in array runs 003 and 004, and 5,431 against the views written on sign-off's extraction (array run
-005), with 1,091 flip-flops and 35 clock gates. The routed top of array run 005
-has 28,169 cells, among them the port buffers of every ``ffe_*`` and ``fec_*`` pin, 9,506 hold
-buffers (most of them on the west inputs, for the west hold allowance; section Timing views of
-the tile) and the clock trees.
+005), with 1,091 flip-flops and 35 clock gates. Synthesis against lane run 007's views gave 5,491 cells (array run 006). The routed top of
+array run 006 has 21,459 cells, among them the port buffers of every ``ffe_*`` and ``fec_*``
+pin, 2,705 hold buffers (2,608 on the east outputs; section Timing budgets) and the clock
+trees. Release 1.1's top had 28,169, with 9,506 hold buffers, most of them on the west inputs.
 
 The counts by unit come from a synthesis with each unit kept as a module of its own, which stops
 optimization across their borders and costs 217 cells. It was run at commit 385c954 (RTL of
@@ -302,10 +302,13 @@ resistance of a 160 nm trunk and saw the tiles' registers 40 ps earlier at FF th
 at the default width the estimates after the tree and the final extraction agree within a few
 ps. The trunk stands in
 a column of the west margin, clear of the M7 power straps (pitch 10.944 um, offset 9.6 um). Budget at SS: the tile pins
-at 356 ps and the tile's registers at 497 ps nominal, 566 ps late-derated at the latest sink
-against the 595 ps cap (the project's clock insertion script, array run 005); tile 161 ps
-late-derated against its 250 ps cap. The top matches the 16 tile pins and the strip within 20 ps and the tile's
-spread stays under 80 ps, so the skew across the block stays within 100 ps.
+at 356 ps and the tile's registers at 494 ps nominal, 589.2 ps late-derated at the latest sink,
+a flop of the strip, against the 595 ps cap (the project's clock insertion script, array run
+006); tile 159.1 ps late-derated against its 250 ps cap. The strip's tree is built from
+BUFx12f up: from BUFx8 up it came a level deeper and its latest flop at 595.7 ps. The top matches the 16 tile pins within 20 ps and the tile's spread
+stays under 80 ps. The strip's flops, which no tile pin leads to, come later than the tiles'
+registers (see below), so the skew across the block is measured over every flop, strip
+included, by the project's clock insertion script: 73.1 ps against 100 ps (array run 006).
 
 The tile's port registers (west inputs, east outputs and the chain registers on both edges) are
 balanced as one group within 25 ps of their mean arrival at every corner, inside sign-off's 47 ps.
@@ -335,12 +338,15 @@ views alone. The worst difference must stay within 10 ps.
 Flat timing itself counts the port budgets from the mean arrival over every flop, which the
 tiles' registers dominate, while sign-off at the top counts them from the strip's flops. The
 strip's arm leaves the trunk at the branch of lanes 0 to 7 and runs down the west margin with
-three repeaters to a tap in the middle of the strip. A single 270 um wire from the branch of
-lanes 0 to 3 took 52 ps at FF on sign-off's extraction and put the strip's flops 31 ps after the
-tiles' registers; the arm now brings them 14.7 ps after at FF and 6.9 ps at SS. The
-top's repair, in the routing stage and in the ECO's hold check, takes the west inputs' hold
-19 ps earlier than the constraints do, for the 15.5 ps by which the strip's flops follow the
-tiles' registers at FF and the 3.2 ps of the views' worst error (array run 005).
+three repeaters to a tap in the middle of the strip, where the tree builder takes over. The
+strip's flops come 28.3 ps after the tiles' registers at FF and 29.1 ps at SS (array run 006),
+most of it in the clock gate and its buffer on most of the strip's branches. With one repeater
+fewer, with one or two more, or leaving the trunk one repeater earlier, they came later
+still. The views are therefore lenient on the west inputs and strict on the east outputs by
+that offset. The west inputs need no allowance for it, since the tile takes their whole hold
+requirement (Timing budgets); the top's repair adds to the east outputs' hold what flat
+timing may ask beyond the views, the offset where the strip is the earlier and 4 ps for the
+views' error, which comes to nothing while the strip is the later.
 
 All timing of both levels, in the flow, in the project's checks and in sign-off, reads one
 extraction: the open extractor that sign-off runs, on the layout's DEF, with the kit's rules and
@@ -361,6 +367,42 @@ chain output (tile)     n/a          470 ps         half the period for each sid
 chain input (tile)      n/a          470 ps         leaves 441 ps for the pin buffer and hop logic
 register port           1.8 ns       n/a            on ``reg_clk``, 4 ns
 ======================  ===========  =============  ==================================================
+
+Hold is shared between the levels as follows. The minimum delays count from the same mean
+arrival, and the 8 ps hold uncertainty applies at both levels.
+
+======================  ===========  =============  ==================================================
+path                    array pins   tile pins      derivation
+======================  ===========  =============  ==================================================
+west input              0 ps         -34 ps         the tile takes the whole requirement, see below
+east output             0 ps         0 ps           the top pads at its own side of the tile pin
+chain input and output  n/a          0 ps           hops are closed at the top through the models
+======================  ===========  =============  ==================================================
+
+A west input's requirement in flat timing exceeds the tile's own by the top's clock trunk.
+The input delay counts from the reference register's early arrival and the capture register
+takes its late one, so the 5% derates on the some 270 ps from the ``clk`` pin to a tile pin
+leave about 27 ps between the two at FF that no common path credit recovers, since the
+reference is no launching register. The tile pins' spread and the top's port buffer and wire
+(about 11 ps) move it by lane. The sum of those terms falls about 10 ps short of what was
+measured, so the budget rests on the measurement: on a top that padded no west input (array
+run 006, build A1), flat timing at FF, the binding corner, asked 14.2 to 32.0 ps more of each
+west input than the tile's own timing, by lane, as a difference in slack over the same paths.
+The tile therefore takes its west inputs' earliest arrival 34 ps ahead of the array's budget
+of 0 (the 32.0 ps and the 2 ps margin of the ECO), and the top's repair pads no west input.
+At SS, where the derates take more, flat timing keeps 13.0 ps of hold. The ECO of the top,
+on sign-off's extraction, holds the west inputs to what flat timing asks beyond the views (the
+strip's offset and the views' error), so that a tree that asks more than 34 ps of some lane is
+repaired there; the flat timing script is the final check.
+
+The alternative, the top's guaranteed delay as the tile's minimum input delay, gives the tile
+nothing, since the top's port buffer and wire are less than what the trunk's derates take.
+Either way each west bit needs about one delay cell beyond its port buffers. In the tile that
+cell is sized once on the tile's own timing. At the top, in release 1.1, it was sized lane by
+lane against views that are lenient by the strip's offset, which took an allowance and padded
+the bits a second time (array run 006). The tile's west input buffers are themselves the
+delay cells that their hold needs (HB4 on 400 of the 401). The figure holds for this top's
+trunk; a shorter trunk, as in the 8-lane part, asks less.
 
 A chain hop from a flip-flop in one tile to a flip-flop in the next is one cycle, closed at the
 top through the tile's timing models. The static IR-drop limit of 3% per rail is shared as 1% in

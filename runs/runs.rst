@@ -17,4 +17,6 @@ lane 005    dfe_lane   routed      +40.9      0          +8.5 (FF)   0         0
 array 004   dfe_array  routed      +56.9      0          +5.9 (FF)   0         0     21,028 cells, 3,812 hold cells
 lane 006    dfe_lane   routed      +40.9      0          +8.5 (FF)   0         0     as lane 004; parasitics and views from sign-off's extraction
 array 005   dfe_array  routed      +84.3      0          +8.4 (FF)   0         0     28,169 cells, 9,506 hold buffers; release 1.1
+lane 007    dfe_lane   routed      +39.7      0          +2.6 (FF)   0         0     3,706 um2, 24,734 cells, 51.6% of the core, 656 hold buffers
+array 006   dfe_array  routed      +72.4      0          +4.2 (FF)   0         0     21,459 cells, 2,705 hold buffers; release 1.2
 ==========  =========  ==========  =========  =========  ==========  ========  ====  ============================================

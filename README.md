@@ -11,25 +11,38 @@ and error counters.
 
 <img src="doc/images/dfe_lane.png" width="160" alt="routed dfe_lane tile"> <img src="doc/images/dfe_array.png" width="360" alt="south end of the routed dfe_array top"> <img src="doc/images/dfe_array_column.png" width="28" alt="whole column of the routed dfe_array top">
 
-The routed lane tile (lane run 006, the layout of lane runs 004 and 005): input registers and slicers on the west, the selection
+The routed lane tile (lane run 007): input registers and slicers on the west, the selection
 tree in the middle, decisions on the east, chain pins on the south and north edges. The south
-end of the routed top (array run 005): the strip of the top's own logic, tiles 0 and 1 above it,
+end of the routed top (array run 006): the strip of the top's own logic, tiles 0 and 1 above it,
 and the clock trunk in the west margin. The narrow picture beside it shows the whole top from
 the same run, with the 16 tiles in a column above the strip. The pictures are drawn from the
 routed layouts by `make lane-picture` and `make array-picture`.
 
-**Status: signed off.** One `make signoff` from a fresh clone of commit e26e0dd, with build/
-empty, 6 threads and the locked limits beside it, gave `SIGNOFF PASS dfe_lane` and `SIGNOFF
-PASS dfe_array`, and every project script passed (`checks: 9 passed, 0 failed`). Its record is
-[runs/release_1_1_signoff.rst](runs/release_1_1_signoff.rst). The RTL is frozen at commit
+**Status: release 1.2, judged by one clean run.** Release 1.1 (commit e26e0dd) is signed off.
+Release 1.2 (commit 912958e) takes back three quarters of the array's hold buffers (41,202 to
+13,201) with one hold budget across the tile boundary. Its sign-off runs gave `SIGNOFF PASS
+dfe_lane` and passed every check of `dfe_array` (the constraint checks after their last
+change), and its clean run is recorded in
+[runs/release_1_2_signoff.rst](runs/release_1_2_signoff.rst). The RTL is frozen at commit
 2ae72f3 (specification, RTL freeze). [signoff/pending](signoff/pending) is empty. What stays
 open outside sign-off:
 
 - Six mutant survivors that no legal input at the ports can tell apart (design review,
   Surviving mutants). The command's proof step declined to try the array's ("the design is too
   large").
-- The top's static IR drop is 1.95% on VSS against its 2% share, with little margin for a
-  denser workload.
+- The top's static IR drop is 1.76% on VSS against its 2% share.
+- The top keeps 2,608 hold cells on the east outputs (runs/array_006_hold_budget.rst, Not
+  done).
+
+## Release 1.2
+
+Release 1.2 is commit 912958e. The tile takes the west inputs' whole hold requirement at its
+own pins (a minimum input delay of -34 ps, specification, Timing budgets), every repair stage
+has a hold margin equal to its measured loss, the input port buffers are the delay cells that
+their hold needs, and hold repair pads only the ends under the margin. The accounting of
+release 1.1's hold buffers, the builds that decided the change and the figures before and
+after are in [runs/array_006_hold_budget.rst](runs/array_006_hold_budget.rst). The hand-off
+set of `make handoff` was not rebuilt for this release.
 
 ## Release 1.1
 
@@ -48,32 +61,33 @@ the hand-off scripts, not the design or its flow.
 
 ## Targets and results
 
-All figures come from the release 1.1 sign-off run (one `make signoff` from a fresh clone of
-commit e26e0dd: lane run 006, array run 005) and the project scripts of that run.
+All figures come from release 1.2's sign-off runs (lane run 007 and array run 006, commit
+912958e) and the project scripts on the same layouts.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV | tile: setup +40.9 ps at SS, hold +8.5 ps at FF; top: setup +84.3 ps at SS, hold +8.4 ps at FF, routed and extracted, tiles by their views | sign-off |
-| flat timing of the array | setup and hold met at SS and FF in both modes | setup +40.6 ps at SS, hold +8.4 ps at FF, in both modes, on sign-off's extraction | flat timing script |
-| one extraction | the flow's parasitics agree with sign-off's within 1% on the clock nets | 0 of 185 (tile) and 0 of 242 (top) clock nets and 0 of 64,616 signal nets differ | extraction script |
-| views against flat timing | within 10 ps on every tile boundary path | worst 3.2 ps over 92,160 pin slacks, SS and FF, both modes | model against flat script |
+| core clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV | tile: setup +39.7 ps at SS, hold +2.6 ps at FF; top: setup +72.4 ps at SS, hold +4.2 ps at FF, routed and extracted, tiles by their views | sign-off |
+| flat timing of the array | setup and hold met at SS and FF in both modes | setup +34.3 ps at SS, hold +2.6 ps at FF, in both modes, on sign-off's extraction | flat timing script |
+| one extraction | the flow's parasitics agree with sign-off's within 1% on the clock nets | see the clean run's record | extraction script |
+| views against flat timing | within 10 ps on every tile boundary path | worst 2.9 ps over 92,160 pin slacks, SS and FF, both modes | model against flat script |
 | throughput | 50 symbols per cycle per lane, 800 for the array | 50 (tile bench), 800 (array bench) | sign-off bench check |
 | latency | at most 12 cycles, fixed | 6 cycles for every block | sign-off bench check |
-| tile clock insertion | at most 250 ps late-derated, spread under 80 ps | 154.0 ps nominal at SS, 161.4 ps derated, spread 17.2 ps | sign-off, clock insertion script |
-| tile port registers | within 25 ps of their mean | 7.1 ps (sign-off), 4.2 ps off the mean (script) | sign-off, clock insertion script |
-| block insertion and skew | at most 595 ps, skew within 100 ps | 566.1 ps late-derated at SS, skew 47.8 ps | clock insertion script |
-| tile size | about 24,000 cells, 2:1 outline at 52% | 25,646 cells routed, 61.884 x 123.66 um (1.998), 52.1% | sign-off, tile utilization script |
-| top's own logic | about 5,500 cells after synthesis (first estimate 11,000) | 5,431 after synthesis, 28,169 routed with port buffers and 9,506 hold buffers | sign-off, flow logs |
-| SLVT share | at most 32% of cells | 0% in the tile, 0.21% in the top (the trunk) | SLVT share script |
+| tile clock insertion | at most 250 ps late-derated, spread under 80 ps | 155.4 ps nominal at SS, 159.1 ps derated, spread 17.3 ps | sign-off, clock insertion script |
+| tile port registers | within 25 ps of their mean | 7.1 ps (sign-off), 4.7 ps off the mean (script) | sign-off, clock insertion script |
+| block insertion and skew | at most 595 ps, skew within 100 ps | 587.7 ps late-derated at SS, skew 71.5 ps | clock insertion script |
+| tile size | about 24,000 cells, 2:1 outline at 52% | 24,734 cells routed, 61.884 x 123.66 um (1.998), 51.6% | sign-off, tile utilization script |
+| top's own logic | about 5,500 cells after synthesis (first estimate 11,000) | 5,491 after synthesis, 21,459 routed with port buffers and 2,705 hold buffers | sign-off, flow logs |
+| hold buffers | at most half of release 1.1's 41,202 | 13,201 (656 a tile, 2,705 in the top) | hold accounting |
+| SLVT share | at most 32% of cells | 0% in the tile, 0.28% in the top (the trunk) | SLVT share script |
 | layers | tile M1 to M6; top M1 to M7, M8 and M9 for power | tile signals on M2 to M6; top signals on M2 to M7 | sign-off routing check |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.41%, top 1.95% (VSS), sum 2.27% (VSS) | sign-off, IR-drop sum script |
-| power | | tile 19.04 mW, array 314.8 mW on the workload | sign-off |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; 100% line and branch coverage, mutants 30 of 30 and 18 of 20 | sign-off |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass; 99.4% lines and 98.2% branches, mutants 27 of 30 and 19 of 20 | sign-off |
-| project scripts | all pass | 9 of 9 pass | `make checks` |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.57% (VDD), top 1.76% (VSS) | sign-off, IR-drop sum script |
+| power | | tile 18.90 mW, array 311.9 mW on the workload | sign-off |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass; 100% line and branch coverage, mutants 30 of 30 and 18 of 20 | sign-off |
+| top sign-off | SIGNOFF PASS | every check passes (constraint checks rerun after their last change); 99.4% lines and 98.2% branches, mutants 27 of 30 and 19 of 20 | sign-off |
 
 The runs are in [runs/runs.rst](runs/runs.rst), with a record of each that decided something:
-release 1.1's in [runs/release_1_1_signoff.rst](runs/release_1_1_signoff.rst), the one
+the hold budget in [runs/array_006_hold_budget.rst](runs/array_006_hold_budget.rst), release
+1.1's in [runs/release_1_1_signoff.rst](runs/release_1_1_signoff.rst), the one
 extraction, the strip's clock arm and the west hold allowance in
 [runs/array_005_extraction.rst](runs/array_005_extraction.rst), the closure's in
 [runs/closure_signoff.rst](runs/closure_signoff.rst) and the diagnosis of the views and the
@@ -93,6 +107,7 @@ wanted; every result is rebuilt from committed files.
 | `make array-all` | the top from RTL to GDS against the tile's views, with its picture |
 | `make checks` | the project's own scripts: extraction against sign-off's, tile utilization, SLVT share, clock insertion, flat timing, model against flat timing, IR-drop sum, scan shift, four-state simulation |
 | `make checks-selftest` | each of those scripts run on a bad input, which it must refuse |
+| `make hold-budget` | the hold buffers of both routed levels by stage, cell and interface, each stage's loss of hold slack, and the west inputs' hold requirement split into its parts |
 | `make signoff` | every level from the committed files to GDS, the ECO stage included, the sign-off command on each level, then `make checks` |
 | `make handoff` | the set for chip integration in `build/handoff/` (views, layouts, netlists, parasitics and resolved constraints of both levels, with a manifest), read back against sign-off's slacks (`make handoff-check-selftest` shows the check refusing bad constraints) |
 | `make ci` | the CI steps: bench, coverage and mutants of both levels, the array bench at 8 lanes, the tile's flow with its checks and equivalence, the top through placement, early sign-off of both levels |
