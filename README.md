@@ -18,12 +18,12 @@ and the clock trunk in the west margin. The narrow picture beside it shows the w
 the same run, with the 16 tiles in a column above the strip. The pictures are drawn from the
 routed layouts by `make lane-picture` and `make array-picture`.
 
-**Status: release 1.2, judged by one clean run.** Release 1.1 (commit e26e0dd) is signed off.
-Release 1.2 (commit 912958e) takes back three quarters of the array's hold buffers (41,202 to
-13,201) with one hold budget across the tile boundary. Its sign-off runs gave `SIGNOFF PASS
-dfe_lane` and passed every check of `dfe_array` (the constraint checks after their last
-change), and its clean run is recorded in
-[runs/release_1_2_signoff.rst](runs/release_1_2_signoff.rst). The RTL is frozen at commit
+**Status: signed off.** One `make signoff` from a fresh clone of commit 912958e, with build/
+empty, 6 threads and the locked limits beside it, gave `SIGNOFF PASS dfe_lane` and `SIGNOFF
+PASS dfe_array`, and every project script passed (`checks: 9 passed, 0 failed`). Its record is
+[runs/release_1_2_signoff.rst](runs/release_1_2_signoff.rst). Release 1.2 takes back two
+thirds of the array's hold buffers (41,202 to 13,201) with one hold budget across the tile
+boundary. The RTL is frozen at commit
 2ae72f3 (specification, RTL freeze). [signoff/pending](signoff/pending) is empty. What stays
 open outside sign-off:
 
@@ -61,14 +61,14 @@ the hand-off scripts, not the design or its flow.
 
 ## Targets and results
 
-All figures come from release 1.2's sign-off runs (lane run 007 and array run 006, commit
-912958e) and the project scripts on the same layouts.
+All figures come from the release 1.2 sign-off run (one `make signoff` from a fresh clone of
+commit 912958e: lane run 007, array run 006) and the project scripts of that run.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV | tile: setup +39.7 ps at SS, hold +2.6 ps at FF; top: setup +72.4 ps at SS, hold +4.2 ps at FF, routed and extracted, tiles by their views | sign-off |
 | flat timing of the array | setup and hold met at SS and FF in both modes | setup +34.3 ps at SS, hold +2.6 ps at FF, in both modes, on sign-off's extraction | flat timing script |
-| one extraction | the flow's parasitics agree with sign-off's within 1% on the clock nets | see the clean run's record | extraction script |
+| one extraction | the flow's parasitics agree with sign-off's within 1% on the clock nets | 191 (tile) and 244 (top) clock nets within 1% | extraction script |
 | views against flat timing | within 10 ps on every tile boundary path | worst 2.9 ps over 92,160 pin slacks, SS and FF, both modes | model against flat script |
 | throughput | 50 symbols per cycle per lane, 800 for the array | 50 (tile bench), 800 (array bench) | sign-off bench check |
 | latency | at most 12 cycles, fixed | 6 cycles for every block | sign-off bench check |
@@ -80,10 +80,11 @@ All figures come from release 1.2's sign-off runs (lane run 007 and array run 00
 | hold buffers | at most half of release 1.1's 41,202 | 13,201 (656 a tile, 2,705 in the top) | hold accounting |
 | SLVT share | at most 32% of cells | 0% in the tile, 0.28% in the top (the trunk) | SLVT share script |
 | layers | tile M1 to M6; top M1 to M7, M8 and M9 for power | tile signals on M2 to M6; top signals on M2 to M7 | sign-off routing check |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.57% (VDD), top 1.76% (VSS) | sign-off, IR-drop sum script |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.57% (VDD), top 1.76% (VSS), sum 2.07% (VDD) | sign-off, IR-drop sum script |
+| project scripts | all pass | 9 of 9 pass | `make checks` |
 | power | | tile 18.90 mW, array 311.9 mW on the workload | sign-off |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass; 100% line and branch coverage, mutants 30 of 30 and 18 of 20 | sign-off |
-| top sign-off | SIGNOFF PASS | every check passes (constraint checks rerun after their last change); 99.4% lines and 98.2% branches, mutants 27 of 30 and 19 of 20 | sign-off |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; 100% line and branch coverage, mutants 30 of 30 and 18 of 20 | sign-off |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass; 99.4% lines and 98.2% branches, mutants 27 of 30 and 19 of 20 | sign-off |
 
 The runs are in [runs/runs.rst](runs/runs.rst), with a record of each that decided something:
 the hold budget in [runs/array_006_hold_budget.rst](runs/array_006_hold_budget.rst), release
@@ -114,8 +115,8 @@ wanted; every result is rebuilt from committed files.
 | `signoff run signoff/dfe_lane.toml` | the tile's whole sign-off run (9 minutes at 6 jobs in release 1.1's run) |
 | `signoff run signoff/dfe_array.toml` | the top's whole sign-off run (53 minutes at 6 jobs in release 1.1's run, most of it DRC) |
 
-The test command is `bash .ci/run`, which installs what it needs and runs `make ci` (11 minutes
-in a clean clone of commit 07970c4 with an empty HOME on 15 cores, `ci: 9 passed, 0 failed`). The function steps run
+The test command is `bash .ci/run`, which installs what it needs and runs `make ci` (14 minutes
+in a clean clone of commit 912958e with an empty HOME on 15 cores, beside a sign-off run, `ci: 9 passed, 0 failed`). The function steps run
 beside the flow steps, at thread and job counts that fit the machine together.
 
 The sign-off command checks everything except what the project's own scripts cover. Where an
