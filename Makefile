@@ -315,8 +315,8 @@ lane-check-views-selftest: $(LANE_VIEWS)/passed
 # step ends. The last line counts the steps, and a step without a result counts as failed.
 CI_BUILD = build/ci
 CI_LOGS = $(CI_BUILD)/logs
-CI_FUNCTION_STEPS = ci-lane-function ci-array-function ci-array-lanes8 ci-array-lanes8-selftest
-CI_FLOW_STEPS = lane-all lane-check-selftest array-place ci-array-early
+CI_FUNCTION_STEPS = ci-lane-function ci-array-function ci-array8-function ci-array-lanes8 ci-array-lanes8-selftest
+CI_FLOW_STEPS = lane-all lane-check-selftest array-place ci-array-early array8-place ci-array8-early
 CI_AFTER_LANE_STEPS = ci-lane-early
 CI_STEPS = $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS) $(CI_AFTER_LANE_STEPS)
 CI_FUNCTION_SETTINGS = SIGNOFF_JOBS=7 THREADS=2
@@ -324,7 +324,8 @@ CI_FLOW_SETTINGS = THREADS=6 SIGNOFF_JOBS=6
 CI_AFTER_LANE_SETTINGS = SIGNOFF_JOBS=2 -o $(LANE_BUILD)/3_place.odb -o $(LANE_BUILD)/modes.passed
 SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: ci ci-lane-function ci-array-function ci-lane-early ci-array-early ci-array-lanes8 ci-array-lanes8-selftest
+.PHONY: ci ci-lane-function ci-array-function ci-array8-function ci-lane-early ci-array-early ci-array8-early \
+    ci-array-lanes8 ci-array-lanes8-selftest
 
 # $(1) steps, $(2) settings
 ci_group = for step in $(1); do \
@@ -357,17 +358,25 @@ ci-lane-function:
 ci-array-function:
 	signoff run signoff/dfe_array.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/dfe_array.function
 
+ci-array8-function:
+	signoff run signoff/dfe_array8.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/dfe_array8.function
+
 ci-lane-early: lane-place
 	signoff run signoff/dfe_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_BUILD)/3_place.def --out $(CI_BUILD)/dfe_lane.early
 
 ci-array-early: array-place
 	signoff run signoff/dfe_array.toml -j $(SIGNOFF_JOBS) --early $(ARRAY_BUILD)/3_place.def --out $(CI_BUILD)/dfe_array.early
 
-# The array bench at the 800G part's 8 lanes, in its workload run against the model. The bench
-# ends a failed run without an error, so the run passes only on its own verdict, and only if
-# it carried the 400 symbols a cycle of 8 lanes.
+ci-array8-early: array8-place
+	signoff run signoff/dfe_array8.toml -j $(SIGNOFF_JOBS) --early $(ARRAY8_BUILD)/3_place.def --out $(CI_BUILD)/dfe_array8.early
+
+# The array bench on the 800G part's top, in its workload run against the model, in the
+# simulator that the project's own scripts use. The bench ends a failed run without an error,
+# so the run passes only on its own verdict, and only if it carried the 400 symbols a cycle
+# of 8 lanes.
 LANES8_BUILD = $(CI_BUILD)/lanes8
-lanes8_files = { echo '+define+DFE_ARRAY_TB_LANES=8'; sed 's|^model/dfe_array_model.sv$$|$(2)|' tb/dfe_array_tb.f; } > $(1)
+lanes8_files = { echo '+define+DFE_ARRAY_TB_LANES=8'; sed 's|^model/dfe_array_model.sv$$|$(2)|; s|^rtl/dfe_array.sv$$|&\nrtl/dfe_array8.sv|' \
+    tb/dfe_array_tb.f; } > $(1)
 
 ci-array-lanes8:
 	@mkdir -p $(LANES8_BUILD)
@@ -400,9 +409,9 @@ include scripts/hold_budget.mk
 # the hand-off set for chip integration
 -include flow/handoff/handoff.mk
 
-# hand-off views of both levels
+# hand-off views of every level
 .PHONY: views signoff
-views: lane-final lane-gds lane-views array-final array-gds
+views: lane-final lane-gds lane-views array-final array-gds array8-final array8-gds
 
 # Every level from the committed files to GDS, then the sign-off command on each level and
 # the project's own scripts. All of them run; the target fails if any of them fails.
@@ -410,5 +419,7 @@ signoff: views
 	@failed=0; \
 	signoff run signoff/dfe_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/dfe_lane || failed=1; \
 	signoff run signoff/dfe_array.toml -j $(SIGNOFF_JOBS) --out build/signoff/dfe_array || failed=1; \
+	signoff run signoff/dfe_array8.toml -j $(SIGNOFF_JOBS) --out build/signoff/dfe_array8 || failed=1; \
 	$(MAKE) --no-print-directory checks || failed=1; \
+	$(MAKE) --no-print-directory checks8 || failed=1; \
 	test $$failed -eq 0

@@ -19,14 +19,14 @@ set_timing_derate -late -net_delay 1.05
 # free, so that the shift paths are repaired for hold as well.
 if {[info exists ::flow_scan_free] && $::flow_scan_free} {
     # The free enable settles before the first shift edge and holds through the shift, and it
-    # ripples through all 16 tiles. It is bounded to one shift period, to either clock.
+    # ripples through every tile. It is bounded to one shift period, to either clock.
     set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
 } else {
     set_case_analysis 0 [get_ports scan_en]
     # The tile's timing model carries no function from scan_en_in to scan_en_out, so the
     # constant is also set at the enable input of every tile, where it holds all the same.
-    set_case_analysis 0 [get_pins {g_lane[*].u_lane/scan_en_in}]
+    set_case_analysis 0 [get_pins {*g_lane[*].u_lane/scan_en_in}]
 }
 
 # scan lockup latches
@@ -86,7 +86,7 @@ set_input_delay {*}$scan_head -min 0 [get_ports {scan_in[*]}]
 # (at the flow's setup corner where several are loaded).
 set latency_corner [expr {[info exists ::flow_setup_corner] ? $::flow_setup_corner : ""}]
 set core_reset [get_ports core_rst_n]
-set core_reset_stage [get_pins u_core_reset_sync.first_stage*/D]
+set core_reset_stage [get_pins *u_core_reset_sync.first_stage*/D]
 set_input_delay {*}$core_outside -max 375 $core_reset
 set_input_delay {*}$core_outside -min 0 $core_reset
 set_max_delay [expr {941 + [mean_clock_arrival clk $latency_corner]}] -ignore_clock_latency \
@@ -95,7 +95,7 @@ set_false_path -hold -from $core_reset -to $core_reset_stage
 
 # reg_rst_n into its synchronizer, within one reg_clk period
 set register_reset [get_ports reg_rst_n]
-set register_reset_stage [get_pins u_reg_reset_sync.first_stage*/D]
+set register_reset_stage [get_pins *u_reg_reset_sync.first_stage*/D]
 set_input_delay {*}$register_outside -max 1800 $register_reset
 set_input_delay {*}$register_outside -min 0 $register_reset
 set_max_delay [expr {4000 + [mean_clock_arrival reg_clk $latency_corner]}] -ignore_clock_latency \
@@ -106,14 +106,14 @@ set_false_path -hold -from $register_reset -to $register_reset_stage
 # xreq enters a synchronizer. The hold registers are loaded with it and are copied only in
 # the cycle after its synchronized copy is seen. Both are bounded to one clk period, which
 # leaves the copy two clk cycles of margin, and have no hold check.
-set request_flag [get_cells u_register_port.xreq*]
-set request_stage [get_pins u_crossing.u_xreq_sync.first_stage*/D]
+set request_flag [get_cells *u_register_port.xreq*]
+set request_stage [get_pins *u_crossing.u_xreq_sync.first_stage*/D]
 set_max_delay 941 -ignore_clock_latency -from $request_flag -to $request_stage
 set_false_path -hold -from $request_flag -to $request_stage
 
 # hold registers into the core side's copy
-set hold_registers [get_cells {u_register_port.hold_write* u_register_port.hold_addr* u_register_port.hold_wdata*}]
-set request_copy [get_pins {u_crossing.host_write*/D u_crossing.host_addr*/D u_crossing.host_wdata*/D}]
+set hold_registers [get_cells {*u_register_port.hold_write* *u_register_port.hold_addr* *u_register_port.hold_wdata*}]
+set request_copy [get_pins {*u_crossing.host_write*/D *u_crossing.host_addr*/D *u_crossing.host_wdata*/D}]
 set_max_delay 941 -ignore_clock_latency -from $hold_registers -to $request_copy
 set_false_path -hold -from $hold_registers -to $request_copy
 
@@ -121,19 +121,19 @@ set_false_path -hold -from $hold_registers -to $request_copy
 # xdone and the idle flag enter synchronizers. The read data is loaded with xdone and is
 # sampled only after its synchronized copy is seen. All are bounded to one clk period and
 # have no hold check.
-set done_flag [get_cells u_crossing.xdone*]
-set done_stage [get_pins u_register_port.u_xdone_sync.first_stage*/D]
+set done_flag [get_cells *u_crossing.xdone*]
+set done_stage [get_pins *u_register_port.u_xdone_sync.first_stage*/D]
 set_max_delay 941 -ignore_clock_latency -from $done_flag -to $done_stage
 set_false_path -hold -from $done_flag -to $done_stage
 
 # idle flag into its synchronizer
-set idle_flag [get_cells u_crossing.core_idle*]
-set idle_stage [get_pins u_register_port.u_idle_sync.first_stage*/D]
+set idle_flag [get_cells *u_crossing.core_idle*]
+set idle_stage [get_pins *u_register_port.u_idle_sync.first_stage*/D]
 set_max_delay 941 -ignore_clock_latency -from $idle_flag -to $idle_stage
 set_false_path -hold -from $idle_flag -to $idle_stage
 
 # core side's read data into reg_rdata
-set read_data [get_cells u_crossing.core_rdata*]
-set read_capture [get_pins u_register_port.reg_rdata*/D]
+set read_data [get_cells *u_crossing.core_rdata*]
+set read_capture [get_pins *u_register_port.reg_rdata*/D]
 set_max_delay 941 -ignore_clock_latency -from $read_data -to $read_capture
 set_false_path -hold -from $read_data -to $read_capture

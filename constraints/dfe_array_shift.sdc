@@ -17,7 +17,7 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 1 [get_ports scan_en]
 # The tile's timing model carries no function from scan_en_in to scan_en_out, so the constant
 # is also set at the enable input of every tile, where it holds all the same.
-set_case_analysis 1 [get_pins {g_lane[*].u_lane/scan_en_in}]
+set_case_analysis 1 [get_pins {*g_lane[*].u_lane/scan_en_in}]
 
 # port loads and drivers
 set_load 10 [all_outputs]
@@ -50,11 +50,11 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 # the outside delay included, and has no hold check. Once the tree is built, the outside delay
 # counts from the mean latency, which the bound leaves out, so the bound grows by that mean.
 set latency_corner [expr {[info exists ::flow_setup_corner] ? $::flow_setup_corner : ""}]
-set core_reset_stage [get_pins u_core_reset_sync.first_stage*/D]
+set core_reset_stage [get_pins *u_core_reset_sync.first_stage*/D]
 set_max_delay [expr {10000 + [mean_clock_arrival clk $latency_corner]}] -ignore_clock_latency \
     -from [get_ports core_rst_n] -to $core_reset_stage
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_stage
-set register_reset_stage [get_pins u_reg_reset_sync.first_stage*/D]
+set register_reset_stage [get_pins *u_reg_reset_sync.first_stage*/D]
 set_max_delay [expr {10000 + [mean_clock_arrival reg_clk $latency_corner]}] -ignore_clock_latency \
     -from [get_ports reg_rst_n] -to $register_reset_stage
 set_false_path -hold -from [get_ports reg_rst_n] -to $register_reset_stage
@@ -65,9 +65,9 @@ set_false_path -hold -from [get_ports reg_rst_n] -to $register_reset_stage
 # crossings with no hold check (the request flag into its synchronizer, and the hold
 # registers into the core side's copy, which is taken only after the synchronized flag),
 # and they are kept so here.
-set request_flag [get_cells u_register_port.xreq*]
-set request_stage [get_pins u_crossing.u_xreq_sync.first_stage*/D]
+set request_flag [get_cells *u_register_port.xreq*]
+set request_stage [get_pins *u_crossing.u_xreq_sync.first_stage*/D]
 set_false_path -hold -from $request_flag -to $request_stage
-set hold_registers [get_cells {u_register_port.hold_write* u_register_port.hold_addr* u_register_port.hold_wdata*}]
-set request_copy [get_pins {u_crossing.host_write*/D u_crossing.host_addr*/D u_crossing.host_wdata*/D}]
+set hold_registers [get_cells {*u_register_port.hold_write* *u_register_port.hold_addr* *u_register_port.hold_wdata*}]
+set request_copy [get_pins {*u_crossing.host_write*/D *u_crossing.host_addr*/D *u_crossing.host_wdata*/D}]
 set_false_path -hold -from $hold_registers -to $request_copy

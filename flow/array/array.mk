@@ -1,6 +1,10 @@
 # array top
-ARRAY_BUILD ?= build/dfe_array
+# The 8-lane part runs these rules again with its own top, RTL, build folder and pictures.
+ARRAY_TOP ?= dfe_array
+ARRAY_BUILD ?= build/$(ARRAY_TOP)
 ARRAY_RTL ?= rtl/dfe_pkg.sv rtl/sync_cell.sv rtl/clock_gate.sv $(sort $(wildcard rtl/top_*.sv)) rtl/dfe_array.sv
+ARRAY_PICTURE ?= doc/images/dfe_array.png
+ARRAY_PICTURE_COLUMN ?= doc/images/dfe_array_column.png
 ARRAY_SDC = constraints/dfe_array_func.sdc
 ARRAY_MODES = constraints/dfe_array_func.sdc constraints/dfe_array_shift.sdc
 ARRAY_SETTINGS = flow/array/settings.tcl flow/array/common.tcl flow/array/checks.tcl flow/check/stage.tcl
@@ -14,7 +18,7 @@ LANE_READY = $(LANE_VIEWS)/passed
 ARRAY_CELL_LIBS = $(LANE_LIBS)
 ARRAY_DONT_USE = $(LANE_DONT_USE)
 
-array_env = ARRAY_BUILD=$(ARRAY_BUILD) ARRAY_LIBS='$(ARRAY_CELL_LIBS)' ARRAY_DONT_USE='$(ARRAY_DONT_USE)' \
+array_env = ARRAY_TOP=$(ARRAY_TOP) ARRAY_BUILD=$(ARRAY_BUILD) ARRAY_LIBS='$(ARRAY_CELL_LIBS)' ARRAY_DONT_USE='$(ARRAY_DONT_USE)' \
     LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB)
 
 .PHONY: array-synth array-floorplan array-place array-all array-check-selftest
@@ -32,7 +36,7 @@ $(ARRAY_BUILD)/1_synth.sha: $(LANE_READY) FORCE
 
 $(ARRAY_BUILD)/1_synth.v: $(ARRAY_BUILD)/1_synth.sha
 	@mkdir -p $(ARRAY_LOGS)
-	SYNTH_TOP=dfe_array SYNTH_RTL='$(ARRAY_RTL)' SYNTH_SDC=$(ARRAY_SDC) \
+	SYNTH_TOP=$(ARRAY_TOP) SYNTH_RTL='$(ARRAY_RTL)' SYNTH_SDC=$(ARRAY_SDC) \
 	SYNTH_LIBS='$(ARRAY_CELL_LIBS) $(LANE_LIB)' SYNTH_DONT_USE='$(ARRAY_DONT_USE)' \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ARRAY_BUILD)/reports SYNTH_STAGES=$(ARRAY_BUILD)/synth_stages \
 	SYNTH_THREADS=$(THREADS) $(call synth_run,$(ARRAY_LOGS)/1_synth.log)
@@ -122,7 +126,7 @@ array-route: $(ARRAY_BUILD)/5_route.odb
 array-eco: $(ARRAY_BUILD)/5_eco.odb
 array-final: $(ARRAY_BUILD)/6_final.odb
 array-gds: $(ARRAY_BUILD)/6_final.gds
-array-picture: doc/images/dfe_array.png doc/images/dfe_array_column.png
+array-picture: $(ARRAY_PICTURE) $(ARRAY_PICTURE_COLUMN)
 
 $(ARRAY_BUILD)/5_route.sha: $(ARRAY_BUILD)/4_cts.odb FORCE
 	$(call hash_inputs,$< $(ARRAY_SDC) $(ARRAY_LAYOUT) flow/array/route.tcl,$(PNR_VERSION))
@@ -172,13 +176,13 @@ $(ARRAY_BUILD)/6_final.gds: $(ARRAY_BUILD)/6_gds.sha
 $(ARRAY_BUILD)/picture.sha: $(ARRAY_BUILD)/6_final.odb FORCE
 	$(call hash_inputs,$(ARRAY_BUILD)/6_final.def $(LANE_LEF) flow/array/picture.tcl,openroad -version)
 
-doc/images/dfe_array.png: $(ARRAY_BUILD)/picture.sha
+$(ARRAY_PICTURE): $(ARRAY_BUILD)/picture.sha
 	@mkdir -p $(@D)
 	$(array_env) PICTURE_DEF=$(ARRAY_BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_AREA=south PICTURE_WIDTH=360 \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/array/picture.tcl > $(ARRAY_LOGS)/picture.log 2>&1 \
 	    || { tail -3 $(ARRAY_LOGS)/picture.log; exit 1; }
 
-doc/images/dfe_array_column.png: $(ARRAY_BUILD)/picture.sha
+$(ARRAY_PICTURE_COLUMN): $(ARRAY_BUILD)/picture.sha
 	@mkdir -p $(@D)
 	$(array_env) PICTURE_DEF=$(ARRAY_BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_AREA=column PICTURE_WIDTH=28 \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/array/picture.tcl > $(ARRAY_LOGS)/picture_column.log 2>&1 \

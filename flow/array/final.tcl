@@ -35,7 +35,7 @@ foreach corner $final_corners {
     report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock -digits 1 \
         > $reports/6_final_hold_$corner.rpt
 }
-set lanes [get_cells {g_lane[*].u_lane}]
+set lanes [get_cells {*g_lane[*].u_lane}]
 report_checks -path_delay min -scenes [lindex $final_corners end] -from $lanes -to $lanes -group_path_count 5 \
     -format full_clock -digits 1 > $reports/6_final_hops_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt

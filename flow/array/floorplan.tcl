@@ -4,7 +4,7 @@ source flow/scan/swap.tcl
 
 read_views
 read_verilog $out_dir/1_synth.v
-link_design dfe_array
+link_design $top_module
 scan_swap_flops $scan_swap
 set ::flow_scan_free 1
 read_sdc_strictly $constraints

@@ -44,7 +44,10 @@ $tile setLocation {*}$home
 $tile setPlacementStatus FIRM
 
 # a synchronizer's second stage taken off its chain
-set stage [$block findInst {u_crossing.u_xreq_sync.second_stage$_DFF_P_}]
+set stage {}
+foreach inst [$block getInsts] {
+    if {[string match {*u_crossing.u_xreq_sync.second_stage*} [$inst getName]]} { set stage $inst }
+}
 set scan_in [$stage findITerm SI]
 set net [$scan_in getNet]
 $scan_in disconnect
@@ -73,7 +76,7 @@ expect_failure endpoint { check_endpoints }
 set faulty $out_dir/selftest.sdc
 file copy -force $constraints $faulty
 set stream [open $faulty a]
-puts $stream {set_false_path -hold -to [get_pins u_crossing.u_missing_sync.first_stage*/D]}
+puts $stream {set_false_path -hold -to [get_pins *u_crossing.u_missing_sync.first_stage*/D]}
 close $stream
 expect_failure constraints { read_sdc_strictly $faulty }
 

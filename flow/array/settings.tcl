@@ -8,6 +8,8 @@ set libraries $::env(ARRAY_LIBS)
 set lane_lef $::env(LANE_LEF)
 set lane_lib $::env(LANE_LIB)
 set lane_master dfe_lane
+# The 8-lane part holds the same top logic one level down, so its objects are found by query.
+set top_module [expr {[info exists ::env(ARRAY_TOP)] ? $::env(ARRAY_TOP) : "dfe_array"}]
 set constraints constraints/dfe_array_func.sdc
 
 # floorplan

@@ -43,7 +43,7 @@ proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values
 proc clock_summary {corner} {
     set tiles {}
     set slews {}
-    foreach pin [get_pins {g_lane[*].u_lane/clk}] {
+    foreach pin [get_pins {*g_lane[*].u_lane/clk}] {
         lappend tiles [clock_arrival $pin $corner clk]
         lappend slews [get_property $pin slew_max_rise]
     }
@@ -148,7 +148,7 @@ proc path_slack {args} {
 # between tiles
 proc report_slack {file setup_corner hold_corner} {
     set out [open $file w]
-    set lanes [get_cells {g_lane[*].u_lane}]
+    set lanes [get_cells {*g_lane[*].u_lane}]
     puts $out [format "%-6s %-7s %-14s %10s %10s" corner check paths wns tns]
     foreach {corner check delay} [list $setup_corner setup max $hold_corner hold min] {
         foreach {name selection} [list \

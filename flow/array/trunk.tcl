@@ -78,7 +78,7 @@ proc plant_trunk {} {
     set ::strip_clock_pins {}
     foreach pin [get_pins -of_objects [get_nets clk]] {
         if {[get_property $pin direction] ne "input"} continue
-        if {[regexp {^g_lane\[(\d+)\]\.u_lane/clk$} [get_full_name $pin] -> lane]} {
+        if {[regexp {g_lane\[(\d+)\]\.u_lane/clk$} [get_full_name $pin] -> lane]} {
             dict set ::lane_clock_pins $lane $pin
         } else {
             lappend ::strip_clock_pins $pin
