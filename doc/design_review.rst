@@ -2,7 +2,8 @@ Egeria-DFE design review
 ========================
 
 The plan was reviewed twice by reading it against the requirements, before any RTL was written,
-and the hold budget of release 1.2, which changed the timing budgets, was reviewed the same way.
+and the hold budget of release 1.2, which changed the timing budgets, and the 8-lane part were
+reviewed the same way.
 Each row gives the failing case that was shown, its severity, the fix that the specification now
 carries, and the test or run that covers it. The status says whether that test or run has been
 run on the design as it stands, and with what result.
@@ -155,6 +156,55 @@ Third review: the hold budget
      - The specification cited one run both for a top without west padding and for one with it, and its sizes still gave the hold buffers of the west allowance.
      - The figure names build A1 of array run 006 and is a difference in slack over the same paths; the sizes give array run 006's hold buffers.
      - Reading of the specification.
+     - Fixed in the text.
+
+Fourth review: the 8-lane part
+------------------------------
+
+The specification's section on the 8-lane part was reviewed once, by reading it with the
+sections that it depends on, the interface manual's register map and the requirements. The
+first trial layout of the part (array8 run 001) was built while the review ran, from the same
+scripts, and its measured figures went into the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 25 25 22 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - P1
+     - medium
+     - A write to ``SEQ_CTRL[9]`` (0x0019) at 8 lanes. The chain master's description gives only the rule that sends ``ADAPT_CTRL`` down the chain with hop 9, which no tile answers, so ``reg_ack`` would never rise. At 16 lanes every address from 0x0010 to 0x002F has a lane, so no 16-lane run can tell.
+     - The specification states the rule: the chain master decodes a top register of a lane only below ``LANES``, so the access goes on no chain and completes in its grant cycle with data 0. The RTL's decode was read and does this.
+     - Reading of the chain master's decode. No bench run reaches ``SEQ_CTRL`` or ``ERR_COUNT`` of lanes 8 to 15; the bench's tests are fixed for this change, so the gap stays open.
+     - Open in test.
+   * - P2
+     - medium
+     - The section named no run that measures the part's 400 symbols a cycle or gives its activity for power, nor its sign-off configuration, scan shift, four-state run, flat comparison, insertion script, CI steps or hand-off, and the interface manual gave neither the part's ports nor its ``ID`` value.
+     - A verification table in the section, and the part's ports and ``ID`` (0x0000_1608) in the interface manual.
+     - Reading of both documents.
+     - Fixed in the text.
+   * - P3
+     - low
+     - The strip at 8 lanes holds 683 flip-flops and 19 clock gates against 1,091 and 35, so its tree differs, and the 16-lane strip's offset of 28 to 29 ps cannot be carried over to the east outputs' hold allowance or the skew.
+     - The offset is measured on the part's tree. Repair already takes it from the built tree at each run.
+     - The clock tree stage's report; the clock insertion script.
+     - Measured: 10.0 ps at SS and 16.9 ps at FF, skew 27.1 ps (array8 run 001).
+   * - P4
+     - low
+     - The latest sink was planned near 420 ps late-derated, but 589.2 ps less 1.05 x 146 ps is 436 ps, and the neighbours' window moves by about 146 ps at SS and 110 ps at FF, not by one figure.
+     - The plan gives 436 ps and the window's shift by corner.
+     - The clock insertion script.
+     - Measured: 387.9 ps late-derated at SS (array8 run 001).
+   * - P5
+     - low
+     - The argument for a transfer in flight compared 14 ``clk`` cycles (13.2 ns) with three ``reg_clk`` cycles (12 ns) and left out the synchronizer that brings the withdrawn ``xreq`` into ``clk`` (2.8 ns), so as written it fails at 8 lanes.
+     - The argument counts from the cycle in which the reset takes effect, 20 ``clk`` cycles (18.8 ns) against 14.8 ns, which holds for 4 lanes or more.
+     - The bench's ``reset_core`` and ``resets`` runs at 8 lanes.
      - Fixed in the text.
 
 Surviving mutants

@@ -71,6 +71,10 @@ Array ports
 ``ffe_data[400*k+399:400*k]``, ``ffe_valid[k]``, ``fec_data[100*k+99:100*k]`` and ``fec_valid[k]``,
 which reach tile ``g_lane[k].u_lane`` unregistered.
 
+The 800G part's top, ``dfe_array8``, has these ports at ``LANES`` = 8 (``ffe_valid[7:0]``,
+``ffe_data[3199:0]``, ``fec_valid[7:0]``, ``fec_data[799:0]``), and everything in this manual
+holds for it with ``LANES`` at 8. Its ``ID`` register reads 0x0000_1608.
+
 =====================  ===========  ======  ==================================================
 port                   width        dir     function
 =====================  ===========  ======  ==================================================

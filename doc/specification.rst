@@ -408,10 +408,129 @@ A chain hop from a flip-flop in one tile to a flip-flop in the next is one cycle
 top through the tile's timing models. The static IR-drop limit of 3% per rail is shared as 1% in
 the tile and 2% at the top.
 
+The 8-lane part
+---------------
+
+The 800G part's top, ``dfe_array8``, places 8 of the same signed-off tiles in a column. It takes
+the tile's GDS, LEF, netlist and Liberty views unchanged. The module ``dfe_array8`` holds one
+instance, ``u_array``, of ``dfe_array`` with ``LANES`` at 8, and adds no logic of its own. The
+16-lane RTL is not changed. Every name inside the top therefore carries the prefix
+``u_array.`` (the tiles are ``u_array.g_lane[0].u_lane`` to ``u_array.g_lane[7].u_lane``).
+
+The part uses the 16-lane top's constraints and the same scripts for every stage of its flow,
+run with its own top module and build folder (``make array8-all``). The scripts find the tiles,
+pins, synchronizers and registers by query, and the die, pins and trunk follow from the tile's
+outline and the number of tiles that synthesis returns, so no figure of either die is written
+into the flow.
+
+==========================  ================================  ================================
+item                        16-lane top                       8-lane part
+==========================  ================================  ================================
+top module                  ``dfe_array``                     ``dfe_array8`` (``dfe_array`` at
+                                                              ``LANES`` = 8)
+tiles                       16                                8, the same macro
+die                         82.026 x 2114.64 um               82.026 x 1077.84 um
+clock trunk                 four branch levels                three branch levels
+strip's clock arm           from the branch of lanes 0 to 7   from the root, which is the
+                                                              branch of lanes 0 to 7
+chain ready after reset     ``LANES`` + 4 = 20 cycles         12 cycles
+core side's wait            ``LANES`` + 6 = 22 cycles         14 cycles
+``ID`` register             ``LANES`` field 16                ``LANES`` field 8
+lanes with no tile          16 to 31                          8 to 31
+sustained throughput        800 symbols a cycle               400 symbols a cycle
+planned cells of the top    11,000 (limit 22,000)             5,500 (limit 11,000)
+==========================  ================================  ================================
+
+Everything else is shared: clocks, modes, resets and their minimum lengths, port names and
+budgets, uncertainty, corners, the insertion cap and skew limit, the layers, the power grid's
+settings, the IR-drop shares, the scan architecture and the register map's layout.
+
+Floorplan. The die has the 16-lane top's width (12.096 um west margin, the tile, 8.046 um east
+margin), the same 41.04 um strip and the same 129.6 um lane pitch, so lane k sits at
+y = 41.04 + 129.6 k um and the die is 41.04 + 8 x 129.6 = 1077.84 um tall. The ``ffe_*`` and
+``fec_*`` pins take the rows of the tile pins that they feed, ``clk`` is at the middle of the
+west edge (538.92 um), ``scan_out`` is on the north edge, and the register port, both resets,
+``scan_en`` and ``scan_in`` are on the south edge.
+
+Clocking. The trunk has the 16-lane top's structure with one level fewer. From the ``clk`` pin
+it branches at the middle of lanes 0 to 7 into arms to the groups of four, of two and to each
+tile, with a repeater for every lane pitch that an arm spans and a buffer beside each tile's
+``clk`` pin. The strip's arm leaves at the branch of lanes 0 to 7, as in the 16-lane top, and
+that branch is now the root. The strip's arm and the lowest three branch levels are therefore
+those of the 16-lane top, and the trunk drops the 16-lane top's first level, about 520 um of M7
+and four repeaters to each side, some 146 ps at SS. Planned from the 16-lane top's figures, the
+tile pins come near 210 ps nominal at SS and the latest sink, a flop of the strip, near 436 ps
+late-derated (589.2 - 1.05 x 146), against the 595 ps cap. The strip holds fewer flops and
+clock gates (683 flip-flops and 19 gates at 8 lanes against 1,091 and 35), so the tree builder
+builds another tree, and the strip's offset from the tiles' registers, which sets the east
+outputs' hold allowance, is measured on the part's own tree. Array8 run 001 measured, on the
+flow's final extraction, the tile pins at 195.3 to 198.8 ps at SS, the latest sink at 387.9 ps
+late-derated, the strip's flops 10.0 ps after the tiles' registers at SS and 16.9 ps at FF, and
+a skew of 27.1 ps at SS. The neighbours' window at the ``ffe_*`` and ``fec_*`` pins is the mean
+arrival at the part's own port registers at each corner, earlier than the 16-lane top's by
+about 146 ps at SS and 110 ps at FF. The integration notes give it by corner.
+
+Power. The grid is the 16-lane top's (rails on M1 and M2, straps on M5 to M9, tiles joined from
+their M6 pins to the M7 straps). The top's share of the IR-drop limit is 2% and the tile's 1%.
+Each tile draws the same current as in the 16-lane top, and the strip holds about 60% of the
+16-lane top's logic, so the top's drop is expected at or below the 16-lane top's 1.76%.
+
+Scan. The 16 chains run from ``scan_in`` through the strip's flops, then through the 8 tiles,
+to ``scan_out``. The strip's reg_clk segment with its lockup latch heads each chain, as in the
+16-lane top.
+
+Resets. The minimum lengths are the 16-lane top's: ``core_rst_n`` low for 8 ``clk`` cycles and
+``reg_rst_n`` for 4 ``reg_clk`` cycles. A core reset reaches tile k after k + 1 hops, so the
+last of the 8 tiles is out of reset 12 cycles after the top, and the core side takes no request
+for 14 cycles after the pin's rise. Neither length depends on the number of hops, since the
+reset travels the chain after the pin has risen. A transfer in flight is covered from the cycle
+in which the reset takes effect, at least 6 cycles before the pin's rise: the core side's
+completion is last visible then, and it takes no request until 20 cycles (18.8 ns) later. The
+``reg_clk`` side needs at most three of its cycles (12 ns) to withdraw ``xreq`` and the
+``clk`` side's synchronizer up to three ``clk`` cycles (2.8 ns) to see it, 14.8 ns in all. The
+margin holds for any ``LANES`` of 4 or more.
+
+Register map. The map keeps its 16-bit layout. The lane field still spans lanes 0 to 31, and
+the addresses of lanes 8 to 31 read 0 and ignore writes, as those of lanes 16 to 31 do in the
+16-lane top. ``SEQ_CTRL`` and ``ERR_COUNT`` of lanes 8 to 15 read 0 and ignore writes: the chain
+master decodes a top register of a lane only below ``LANES``, so such an access goes on no
+chain and completes in its grant cycle with data 0, like any other unlisted top address.
+``ID`` reads 0x0000_1608 (``ERR_SLICERS`` 22, ``LANES`` 8).
+
+Hold at the west inputs. The tile's minimum input delay of -34 ps was set from the 16-lane
+trunk (Timing budgets). Its largest term is the 5% derates on the path from the ``clk`` pin to a
+tile pin, about 27 ps at FF on the 16-lane trunk. The 8-lane trunk is roughly half as long, so
+that term is about half, and the requirement falls by some 12 ps to roughly 2 to 20 ps by lane.
+The tile's budget covers it if flat timing of the 8-lane part at FF asks no west input more than
+32 ps beyond the tile's own timing (the 34 ps less the ECO's 2 ps margin). That is measured on
+the part's layout as for the 16-lane top, by the hold accounting (``make hold-budget`` at the
+8-lane part) and by flat timing, and the part's repair then pads no west input. Should a lane
+ask more, the top's ECO pads it on sign-off's extraction, as it would in the 16-lane top.
+
+Verification. The part is judged as the 16-lane top is, at its own level:
+
+=====================================  ====================================================
+check                                  run
+=====================================  ====================================================
+bench, coverage, mutants, sustained    the array bench on ``dfe_array8`` (sign-off's
+throughput and latency                 function checks, ``signoff/dfe_array8.toml``)
+every sign-off check                   ``signoff run signoff/dfe_array8.toml``, in
+                                       ``make signoff``
+scan shift through the 16 chains,      ``make checks8``, the project's scripts at the part
+four-state run, flat timing, views
+against flat timing, insertion and
+skew, IR-drop sum, extraction,
+SLVT share
+early sign-off and the flow through    CI (``make ci``)
+global placement
+hand-off set and its read-back         ``make handoff``
+=====================================  ====================================================
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit 2ae72f3, the last commit that changed ``rtl/``. Both levels were
 routed to GDS from that RTL and went through whole sign-off runs, and line and branch coverage
 passes at both levels in every CI run (100% and 100% in the tile, 99.4% and 98.2% in the
-array). A later change to the RTL is made as an ECO.
+array). A later change to the RTL is made as an ECO. The 8-lane part's top module is new and
+changes no frozen file.
