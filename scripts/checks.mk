@@ -1,8 +1,12 @@
 # project checks beside sign-off
-CHECKS_BUILD = build/checks
+# They run at one top, ARRAY_TOP, whose layout is in ARRAY_BUILD: the 16-lane array by default,
+# the 8-lane part through checks8.
+CHECKS_BUILD ?= build/checks
 CHECK_NAMES = extraction tile_utilization vt_share clock_insertion flat_timing model_vs_flat ir_sum scan_shift four_state
-ARRAY_BUILD ?= build/dfe_array
+ARRAY_TOP ?= dfe_array
+ARRAY_BUILD ?= build/$(ARRAY_TOP)
 LANE_BUILD ?= build/dfe_lane
+SIGNOFF_BUILD = build/signoff
 
 # The libraries are the slow corner's, at both threshold voltages. The scripts find the other
 # corners by name, and CORNER in a file name stands for ss, tt or ff.
@@ -14,7 +18,7 @@ TOP_NETLIST = $(ARRAY_BUILD)/6_final.v
 TOP_SPEF = $(ARRAY_BUILD)/6_final_CORNER.spef
 
 tile_env = CHECK_LIBS='$(CHECK_LIBS)' CHECK_TOP=dfe_lane CHECK_TOP_NETLIST=$(TILE_NETLIST) CHECK_TOP_SPEF=$(1)
-flat_env = CHECK_LIBS='$(CHECK_LIBS)' CHECK_TOP=dfe_array CHECK_TOP_NETLIST=$(TOP_NETLIST) CHECK_TOP_SPEF=$(TOP_SPEF) \
+flat_env = CHECK_LIBS='$(CHECK_LIBS)' CHECK_TOP=$(ARRAY_TOP) CHECK_TOP_NETLIST=$(TOP_NETLIST) CHECK_TOP_SPEF=$(TOP_SPEF) \
     CHECK_BLOCK=dfe_lane CHECK_BLOCK_NETLIST=$(TILE_NETLIST) CHECK_BLOCK_SPEF=$(TILE_SPEF)
 
 # the session's verdict, or a FAIL line with its first errors when it stopped without one
@@ -24,7 +28,7 @@ show_verdict = grep -E '^(PASS|FAIL) ' $(2) || { echo "FAIL $(1): no verdict, se
 expect_refusal = while read -r line; do grep -q -F -e "$$line" $(2) \
     || { echo "$(2) lacks '$$line'"; exit 1; }; done < $(1)/expected.txt
 
-.PHONY: checks checks-selftest $(addprefix check-,$(CHECK_NAMES)) $(addsuffix -selftest,$(addprefix check-,$(CHECK_NAMES)))
+.PHONY: checks checks8 checks-selftest $(addprefix check-,$(CHECK_NAMES)) $(addsuffix -selftest,$(addprefix check-,$(CHECK_NAMES)))
 
 checks:
 	@passed=0; failed=0; \
@@ -34,6 +38,11 @@ checks:
 	done; \
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the same checks at the 8-lane part, in a folder of their own
+checks8:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory ARRAY_TOP=dfe_array8 ARRAY_BUILD=build/dfe_array8 \
+	    CHECKS_BUILD=build/checks/dfe_array8 checks
 
 checks-selftest:
 	@passed=0; failed=0; \
@@ -209,18 +218,17 @@ check-model_vs_flat-selftest:
 # The flow's parasitics of each level against sign-off's extraction of the same layout, net by
 # net: the other checks read the flow's, and they stand for sign-off's only while every clock
 # net agrees within 1%. All signal nets are compared and reported too.
-EXTRACTION_SIGNOFF = build/signoff
 extraction_compare = python3 scripts/spef_compare.py --def $(1)/6_final.def --flow $(1)/6_final_ss.spef \
     --signoff $(2) --limit-pct 1 --name $(3)
 
 check-extraction:
 	@mkdir -p $(CHECKS_BUILD)/extraction
 	@status=0; \
-	$(call extraction_compare,$(LANE_BUILD),$(EXTRACTION_SIGNOFF)/dfe_lane/parasitics/SS.spef,dfe_lane) \
+	$(call extraction_compare,$(LANE_BUILD),$(SIGNOFF_BUILD)/dfe_lane/parasitics/SS.spef,dfe_lane) \
 	    > $(CHECKS_BUILD)/extraction/dfe_lane.log || status=1; \
-	$(call extraction_compare,$(ARRAY_BUILD),$(EXTRACTION_SIGNOFF)/dfe_array/parasitics/SS.spef,dfe_array) \
-	    > $(CHECKS_BUILD)/extraction/dfe_array.log || status=1; \
-	for name in dfe_lane dfe_array; do grep -E '^(clock nets|signal nets|PASS|FAIL)' $(CHECKS_BUILD)/extraction/$$name.log \
+	$(call extraction_compare,$(ARRAY_BUILD),$(SIGNOFF_BUILD)/$(ARRAY_TOP)/parasitics/SS.spef,$(ARRAY_TOP)) \
+	    > $(CHECKS_BUILD)/extraction/$(ARRAY_TOP).log || status=1; \
+	for name in dfe_lane $(ARRAY_TOP); do grep -E '^(clock nets|signal nets|PASS|FAIL)' $(CHECKS_BUILD)/extraction/$$name.log \
 	    || echo "FAIL extraction $$name: no verdict, see $(CHECKS_BUILD)/extraction/$$name.log"; done; \
 	exit $$status
 
@@ -238,7 +246,7 @@ check-extraction-selftest:
 
 # IR drop of both levels, each from its own sign-off run
 check-ir_sum:
-	@python3 scripts/ir_sum.py --tile build/signoff/dfe_lane/report.json --top build/signoff/dfe_array/report.json
+	@python3 scripts/ir_sum.py --tile $(SIGNOFF_BUILD)/dfe_lane/report.json --top $(SIGNOFF_BUILD)/$(ARRAY_TOP)/report.json
 
 check-ir_sum-selftest:
 	@mkdir -p $(CHECKS_BUILD)/selftest/ir_sum
@@ -257,6 +265,9 @@ $(CHECKS_BUILD)/cells/cells.v:
 	@yosys -q -p 'read_liberty -ignore_miss_func $(CHECK_LIBS); write_verilog -noattr $@' > $(@D)/cells.log 2>&1 \
 	    || { tail -3 $(@D)/cells.log; exit 1; }
 
+# benches of the top: scan_shift_array_tb for dfe_array, scan_shift_array8_tb for dfe_array8
+top_bench = $(1)_$(patsubst dfe_%,%,$(ARRAY_TOP))_tb
+
 sim_missing = test -n '$(value sim_run)' || { echo "FAIL $(1): tools/tools.mk defines no sim_run"; exit 1; }
 
 # Traces the chains of a netlist, then shifts a pattern through every one of them.
@@ -274,9 +285,9 @@ check-scan_shift: $(CHECKS_BUILD)/cells/cells.v
 	@status=0; \
 	$(call scan_shift_run,$(CHECKS_BUILD)/scan_shift/dfe_lane,dfe_lane,scan_shift_lane_tb,$(TILE_NETLIST)) || status=1; \
 	if test -f $(TOP_NETLIST); then \
-	    $(call scan_shift_run,$(CHECKS_BUILD)/scan_shift/dfe_array,dfe_array,scan_shift_array_tb,$(TILE_NETLIST) $(TOP_NETLIST)) \
-	        || status=1; \
-	else echo "FAIL scan_shift: dfe_array has no final netlist yet ($(TOP_NETLIST) is missing)"; status=1; fi; \
+	    $(call scan_shift_run,$(CHECKS_BUILD)/scan_shift/$(ARRAY_TOP),$(ARRAY_TOP),$(call top_bench,scan_shift), \
+	        $(TILE_NETLIST) $(TOP_NETLIST)) || status=1; \
+	else echo "FAIL scan_shift: $(ARRAY_TOP) has no final netlist yet ($(TOP_NETLIST) is missing)"; status=1; fi; \
 	exit $$status
 
 check-scan_shift-selftest: $(CHECKS_BUILD)/cells/cells.v
@@ -290,9 +301,10 @@ check-scan_shift-selftest: $(CHECKS_BUILD)/cells/cells.v
 	@$(call expect_refusal,tests/cases/scan_shift_gate_closed,$(CHECKS_BUILD)/selftest/scan_shift/check.log)
 	@echo "scan_shift: the check refused the clock gates without test enable"
 
-# four states from the start: the array's RTL, then the tile's synthesized netlist
+# four states from the start: the top's RTL, then the tile's synthesized netlist
 FOUR_STATE_RTL = rtl/dfe_pkg.sv rtl/sync_cell.sv rtl/clock_gate.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/dfe_lane.sv \
-    $(sort $(wildcard rtl/top_*.sv)) rtl/dfe_array.sv tb/cells/icg_model.sv
+    $(sort $(wildcard rtl/top_*.sv)) rtl/dfe_array.sv $(filter-out rtl/dfe_array.sv,rtl/$(ARRAY_TOP).sv) \
+    tb/cells/icg_model.sv
 
 # $(1) folder, $(2) bench, $(3) sources
 four_state_run = mkdir -p $(1) && printf '%s\n' $(3) scripts/four_state_tb.sv > $(1)/files.f && \
@@ -302,7 +314,7 @@ four_state_run = mkdir -p $(1) && printf '%s\n' $(3) scripts/four_state_tb.sv > 
 check-four_state: $(CHECKS_BUILD)/cells/cells.v
 	@$(call sim_missing,four_state)
 	@status=0; \
-	$(call four_state_run,$(CHECKS_BUILD)/four_state/rtl,four_state_array_tb,$(FOUR_STATE_RTL)) || status=1; \
+	$(call four_state_run,$(CHECKS_BUILD)/four_state/rtl,$(call top_bench,four_state),$(FOUR_STATE_RTL)) || status=1; \
 	$(call four_state_run,$(CHECKS_BUILD)/four_state/netlist,four_state_lane_tb,$(SIM_CELLS) $(LANE_BUILD)/1_synth.v) \
 	    || status=1; \
 	exit $$status
@@ -312,7 +324,7 @@ check-four_state-selftest:
 	@rm -rf $(CHECKS_BUILD)/selftest/four_state && mkdir -p $(CHECKS_BUILD)/selftest/four_state
 	@sed -f tests/cases/four_state_report_unreset/drop_reset.sed rtl/lane_chain.sv \
 	    > $(CHECKS_BUILD)/selftest/four_state/lane_chain.sv
-	@! { $(call four_state_run,$(CHECKS_BUILD)/selftest/four_state,four_state_array_tb, \
+	@! { $(call four_state_run,$(CHECKS_BUILD)/selftest/four_state,$(call top_bench,four_state), \
 	    $(subst rtl/lane_chain.sv,$(CHECKS_BUILD)/selftest/four_state/lane_chain.sv,$(FOUR_STATE_RTL))); } > /dev/null
 	@grep -E '^FAIL' $(CHECKS_BUILD)/selftest/four_state/sim.log
 	@$(call expect_refusal,tests/cases/four_state_report_unreset,$(CHECKS_BUILD)/selftest/four_state/sim.log)

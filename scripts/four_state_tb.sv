@@ -66,12 +66,15 @@ module four_state_lane_check #(
   end
 endmodule
 
-// the array's RTL with its 16 tiles, from an unknown start
-module four_state_array_tb;
+// the array's RTL with all its tiles, from an unknown start
+module four_state_array_bench #(
+  parameter string DESIGN = "dfe_array",
+  parameter int LANES = 16,
+  parameter string TITLE = "array RTL"
+);
   timeunit 1ps;
   timeprecision 1ps;
 
-  localparam int LANES = 16;
   localparam int CYCLES = 240;
 
   logic clk = 1'b0;
@@ -88,32 +91,24 @@ module four_state_array_tb;
   logic [31:0] reg_wdata = '0;
   logic reg_ack;
   logic [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
   always #470 clk = ~clk;
   always #2000 reg_clk = ~reg_clk;
 
-  dfe_array #(
-    .LANES(LANES)
-  ) dut (
-    .clk(clk),
-    .reg_clk(reg_clk),
-    .core_rst_n(core_rst_n),
-    .reg_rst_n(reg_rst_n),
-    .ffe_valid(ffe_valid),
-    .ffe_data(ffe_data),
-    .fec_valid(fec_valid),
-    .fec_data(fec_data),
-    .reg_req(reg_req),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
-    .reg_ack(reg_ack),
-    .reg_rdata(reg_rdata),
-    .scan_en(1'b0),
-    .scan_in('0),
-    .scan_out(scan_out)
-  );
+  // The 16-lane array is placed where the 8-lane part holds its array, at dut.u_array, so that
+  // one set of references serves both.
+  if (DESIGN == "dfe_array8") begin : g_top
+    dfe_array8 dut (.*);
+  end else begin : g_top
+    if (1) begin : dut
+      dfe_array #(
+        .LANES(LANES)
+      ) u_array (.*);
+    end
+  end
 
   int lane_unknowns [LANES];
   int lane_checked [LANES];
@@ -123,23 +118,23 @@ module four_state_array_tb;
       .LANE(lane)
     ) check (
       .clk(clk),
-      .rst_in_n(dut.g_lane[lane].u_lane.rst_in_n),
+      .rst_in_n(g_top.dut.u_array.g_lane[lane].u_lane.rst_in_n),
       .fec_valid(fec_valid[lane]),
       .fec_data(fec_data[100*lane +: 100]),
-      .req_out_valid(dut.g_lane[lane].u_lane.req_out_valid),
-      .req_out_write(dut.g_lane[lane].u_lane.req_out_write),
-      .req_out_hop(dut.g_lane[lane].u_lane.req_out_hop),
-      .req_out_addr(dut.g_lane[lane].u_lane.req_out_addr),
-      .req_out_wdata(dut.g_lane[lane].u_lane.req_out_wdata),
-      .frame_out(dut.g_lane[lane].u_lane.frame_out),
-      .rsp_out_valid(dut.g_lane[lane].u_lane.rsp_out_valid),
-      .rsp_out_rdata(dut.g_lane[lane].u_lane.rsp_out_rdata),
-      .rpt_out_valid(dut.g_lane[lane].u_lane.rpt_out_valid),
-      .rpt_out_lane(dut.g_lane[lane].u_lane.rpt_out_lane),
-      .rpt_out_count(dut.g_lane[lane].u_lane.rpt_out_count),
-      .rst_out_n(dut.g_lane[lane].u_lane.rst_out_n),
-      .scan_en_out(dut.g_lane[lane].u_lane.scan_en_out),
-      .scan_out(dut.g_lane[lane].u_lane.scan_out)
+      .req_out_valid(g_top.dut.u_array.g_lane[lane].u_lane.req_out_valid),
+      .req_out_write(g_top.dut.u_array.g_lane[lane].u_lane.req_out_write),
+      .req_out_hop(g_top.dut.u_array.g_lane[lane].u_lane.req_out_hop),
+      .req_out_addr(g_top.dut.u_array.g_lane[lane].u_lane.req_out_addr),
+      .req_out_wdata(g_top.dut.u_array.g_lane[lane].u_lane.req_out_wdata),
+      .frame_out(g_top.dut.u_array.g_lane[lane].u_lane.frame_out),
+      .rsp_out_valid(g_top.dut.u_array.g_lane[lane].u_lane.rsp_out_valid),
+      .rsp_out_rdata(g_top.dut.u_array.g_lane[lane].u_lane.rsp_out_rdata),
+      .rpt_out_valid(g_top.dut.u_array.g_lane[lane].u_lane.rpt_out_valid),
+      .rpt_out_lane(g_top.dut.u_array.g_lane[lane].u_lane.rpt_out_lane),
+      .rpt_out_count(g_top.dut.u_array.g_lane[lane].u_lane.rpt_out_count),
+      .rst_out_n(g_top.dut.u_array.g_lane[lane].u_lane.rst_out_n),
+      .scan_en_out(g_top.dut.u_array.g_lane[lane].u_lane.scan_en_out),
+      .scan_out(g_top.dut.u_array.g_lane[lane].u_lane.scan_out)
     );
     assign lane_unknowns[lane] = check.unknowns;
     assign lane_checked[lane] = check.checked;
@@ -178,8 +173,9 @@ module four_state_array_tb;
 
   int top_unknowns = 0;
   always @(posedge clk) begin
-    if (core_rst_n && ^{dut.chain_ready, dut.req_valid[0], dut.rsp_valid[0], dut.rpt_valid[0], dut.frame[0],
-                        dut.lane_reset_n[0]} === 1'bx) begin
+    if (core_rst_n && ^{g_top.dut.u_array.chain_ready, g_top.dut.u_array.req_valid[0],
+                        g_top.dut.u_array.rsp_valid[0], g_top.dut.u_array.rpt_valid[0],
+                        g_top.dut.u_array.frame[0], g_top.dut.u_array.lane_reset_n[0]} === 1'bx) begin
       if (top_unknowns == 0) begin
         $display("chain master: a chain control signal at tile 0 is unknown after core_rst_n rose");
       end
@@ -228,15 +224,30 @@ module four_state_array_tb;
     end
     $display("ID read %h, lane %0d ERR_LIMIT read %h", id, LANES - 1, limit);
     if (unknowns == 0 && lanes_checked == LANES && id_answered && limit_answered && ^{id, limit} !== 1'bx) begin
-      $display("PASS four_state: array RTL, 0 unknown samples of outputs and chain controls after reset (limit 0), %0d clk cycles",
-               CYCLES);
+      $display("PASS four_state: %s, 0 unknown samples of outputs and chain controls after reset (limit 0), %0d clk cycles",
+               TITLE, CYCLES);
     end else begin
-      $display("FAIL four_state: array RTL, %0d unknown samples (limit 0), %0d of %0d tiles reset, answers %0d of 2",
-               unknowns, lanes_checked, LANES, id_answered + limit_answered);
+      $display("FAIL four_state: %s, %0d unknown samples (limit 0), %0d of %0d tiles reset, answers %0d of 2",
+               TITLE, unknowns, lanes_checked, LANES, id_answered + limit_answered);
       $error("four-state run failed");
     end
     $finish;
   end
+endmodule
+
+module four_state_array_tb;
+  four_state_array_bench #(
+    .DESIGN("dfe_array"),
+    .LANES(16)
+  ) bench ();
+endmodule
+
+module four_state_array8_tb;
+  four_state_array_bench #(
+    .DESIGN("dfe_array8"),
+    .LANES(8),
+    .TITLE("array RTL of dfe_array8")
+  ) bench ();
 endmodule
 
 // the tile's synthesized netlist, from an unknown start

@@ -127,42 +127,58 @@ module scan_shift_lane_tb;
   );
 endmodule
 
-module scan_shift_array_tb;
+// The tester drives both clock ports with one shift clock, and ties every functional input.
+module scan_shift_array_bench #(
+  parameter string DESIGN = "dfe_array",
+  parameter int LANES = 16
+);
   timeunit 1ns;
   timeprecision 1ps;
 
   logic clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
+  logic [LANES-1:0] ffe_valid = '0;
+  logic [400*LANES-1:0] ffe_data = '0;
+  logic [LANES-1:0] fec_valid;
+  logic [100*LANES-1:0] fec_data;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en = 1'b1;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
   always #5 clk = ~clk;
 
-  // The tester drives both clock ports with one shift clock.
-  dfe_array dut (
-    .clk(clk),
-    .reg_clk(clk),
-    .core_rst_n(1'b1),
-    .reg_rst_n(1'b1),
-    .ffe_valid('0),
-    .ffe_data('0),
-    .fec_valid(),
-    .fec_data(),
-    .reg_req(1'b0),
-    .reg_write(1'b0),
-    .reg_addr('0),
-    .reg_wdata('0),
-    .reg_ack(),
-    .reg_rdata(),
-    .scan_en(1'b1),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  if (DESIGN == "dfe_array8") begin : g_top
+    dfe_array8 dut (.reg_clk(clk), .*);
+  end else begin : g_top
+    dfe_array dut (.reg_clk(clk), .*);
+  end
 
   scan_shift_check #(
-    .DESIGN("dfe_array")
+    .DESIGN(DESIGN)
   ) check (
     .clk(clk),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+endmodule
+
+module scan_shift_array_tb;
+  scan_shift_array_bench #(
+    .DESIGN("dfe_array"),
+    .LANES(16)
+  ) bench ();
+endmodule
+
+module scan_shift_array8_tb;
+  scan_shift_array_bench #(
+    .DESIGN("dfe_array8"),
+    .LANES(8)
+  ) bench ();
 endmodule
