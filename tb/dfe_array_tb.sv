@@ -74,13 +74,14 @@ module dfe_array_tb;
   logic [31:0] model_reg_rdata;
   logic [LANES-1:0] model_known;
 
-  // The 800G part's lane count (+define+DFE_ARRAY_TB_LANES=8) is passed to the design and the
-  // model. Without the define both keep their default, because sign-off refuses a bench that
-  // overrides the design's parameters.
+  // with +define+DFE_ARRAY_TB_LANES=8 the design is the 800G top, dfe_array8, and only the model
+  // takes the lane count, because sign-off refuses a bench that overrides the design's parameters
 `ifdef DFE_ARRAY_TB_LANES
-  dfe_array #(
-    .LANES(LANES)
-  ) dut (
+  if (LANES != 8) begin : lane_count
+    initial $fatal(1, "DFE_ARRAY_TB_LANES is %0d, but only the 8-lane top dfe_array8 can be benched", LANES);
+  end
+
+  dfe_array8 dut (
 `else
   dfe_array dut (
 `endif
