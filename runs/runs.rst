@@ -4,19 +4,20 @@ Runs
 One row per layout run that decided something. Setup is the worst slack at SS and hold the
 worst at the corner named, in ps. Area is the cell area or count without taps and fill.
 
-==========  =========  ==========  =========  =========  ==========  ========  ====  ============================================
-run         level      stage       setup WNS  setup TNS  hold WNS    overflow  DRC   area
-==========  =========  ==========  =========  =========  ==========  ========  ====  ============================================
-lane 001    dfe_lane   placement   +21.2      0          +0.9 (SS)   n/a       n/a   3,622 um2, 23,675 cells, 49.9% of the core
-lane 002    dfe_lane   routed      +35.1      0          +7.8 (FF)   0         0     3,740 um2, 25,638 cells, 52.1% of the core
-array 001   dfe_array  placement   +82.2      0          +36.9 (SS)  n/a       n/a   7,317 logic cells and 8,147 port buffers
-array 002   dfe_array  routed      +79.0      0          +6.9 (FF)   0         48    20,046 cells, 1,532 hold cells
-lane 004    dfe_lane   routed      +40.9      0          +8.5 (FF)   0         0     3,741 um2, 25,646 cells, 52.1% of the core
-array 003   dfe_array  routed      +75.2      0          +4.3 (FF)   0         0     22,811 cells
-lane 005    dfe_lane   routed      +40.9      0          +8.5 (FF)   0         0     as lane 004; views written with derates, ECO passed through
-array 004   dfe_array  routed      +56.9      0          +5.9 (FF)   0         0     21,028 cells, 3,812 hold cells
-lane 006    dfe_lane   routed      +40.9      0          +8.5 (FF)   0         0     as lane 004; parasitics and views from sign-off's extraction
-array 005   dfe_array  routed      +84.3      0          +8.4 (FF)   0         0     28,169 cells, 9,506 hold buffers; release 1.1
-lane 007    dfe_lane   routed      +39.7      0          +2.6 (FF)   0         0     3,706 um2, 24,734 cells, 51.6% of the core, 656 hold buffers
-array 006   dfe_array  routed      +72.4      0          +4.2 (FF)   0         0     21,459 cells, 2,705 hold buffers; release 1.2
-==========  =========  ==========  =========  =========  ==========  ========  ====  ============================================
+==========  ==========  ==========  =========  =========  ==========  ========  ====  ============================================
+run         level       stage       setup WNS  setup TNS  hold WNS    overflow  DRC   area
+==========  ==========  ==========  =========  =========  ==========  ========  ====  ============================================
+lane 001    dfe_lane    placement   +21.2      0          +0.9 (SS)   n/a       n/a   3,622 um2, 23,675 cells, 49.9% of the core
+lane 002    dfe_lane    routed      +35.1      0          +7.8 (FF)   0         0     3,740 um2, 25,638 cells, 52.1% of the core
+array 001   dfe_array   placement   +82.2      0          +36.9 (SS)  n/a       n/a   7,317 logic cells and 8,147 port buffers
+array 002   dfe_array   routed      +79.0      0          +6.9 (FF)   0         48    20,046 cells, 1,532 hold cells
+lane 004    dfe_lane    routed      +40.9      0          +8.5 (FF)   0         0     3,741 um2, 25,646 cells, 52.1% of the core
+array 003   dfe_array   routed      +75.2      0          +4.3 (FF)   0         0     22,811 cells
+lane 005    dfe_lane    routed      +40.9      0          +8.5 (FF)   0         0     as lane 004; views written with derates, ECO passed through
+array 004   dfe_array   routed      +56.9      0          +5.9 (FF)   0         0     21,028 cells, 3,812 hold cells
+lane 006    dfe_lane    routed      +40.9      0          +8.5 (FF)   0         0     as lane 004; parasitics and views from sign-off's extraction
+array 005   dfe_array   routed      +84.3      0          +8.4 (FF)   0         0     28,169 cells, 9,506 hold buffers; release 1.1
+lane 007    dfe_lane    routed      +39.7      0          +2.6 (FF)   0         0     3,706 um2, 24,734 cells, 51.6% of the core, 656 hold buffers
+array 006   dfe_array   routed      +72.4      0          +4.2 (FF)   0         0     21,459 cells, 2,705 hold buffers; release 1.2
+array8 001  dfe_array8  routed      +38.2      0          +2.5 (FF)   0         0     11,319 cells, 554 hold buffers, 1,192.6 um2
+==========  ==========  ==========  =========  =========  ==========  ========  ====  ============================================
