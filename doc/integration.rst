@@ -302,21 +302,47 @@ close to its 2% share, most of it at the strip's clock buffers beside the west m
 The 8-lane part
 ---------------
 
-``LANES`` is the only parameter of ``dfe_array`` (16 here, 8 in the 800G part). The tile never
-knows its lane index, so the 800G part takes the whole tile from this set unchanged: its LEF,
-GDS, netlist, Liberty views, parasitics and constraints. It must build its own top: synthesis
-and layout with ``LANES`` = 8, a die of 41.04 + 8 x 129.6 = 1077.84 um height with the same
-width, its own balanced clock trunk to 8 tiles and the strip, its own sign-off run, and its own
-resolved constraints and neighbours' window, since the port budgets count from the mean arrival
-of its own tree. Its chains run through 8 tiles, about 1,900 flops each, and its ``ID`` register
-reads 8 in its ``LANES`` field. None of the top's files in this set serve it.
+The 800G part's top, ``dfe_array8``, is the same top logic at ``LANES`` = 8 (specification, The
+8-lane part). It takes the tile from this set unchanged: its LEF, GDS, netlist, Liberty views,
+parasitics and constraints. The figures below come from array8 run 001 (commit 77ac607) and its
+sign-off run, not from a release run.
 
-The tile's constraints take its west inputs' earliest arrival 34 ps ahead of the array's
-budget of 0, because the tile takes the west inputs' whole hold requirement (specification,
-Timing budgets): the 16-lane top's trunk asks up to 32.0 ps of a west input beyond the tile's
-own timing, and its repair pads no west input. A top with a shorter trunk, as the 8-lane
-part's, asks less, but its own flat timing of the west inputs must show it, since its views
-count from its strip's flops.
+=====================  ======================================================================
+item                   8-lane part
+=====================  ======================================================================
+die                    82.026 x 1077.84 um, lane k at y = 41.04 + 129.6 k um, 5.94 um channels
+pins                   ``ffe_*`` and ``fec_*`` at the rows of the tile pins that they feed on
+                       the west and east edges; ``clk`` at the middle of the west edge
+                       (538.92 um); register port, resets, ``scan_en`` and ``scan_in`` on the
+                       south edge; ``scan_out`` on the north edge
+``ID`` register        0x0000_1608; lanes 8 to 31 read 0 and ignore writes
+power                  156.2 mW on the workload at TT (151.2 mW of it in the tiles)
+static IR drop         top 1.27% (VSS), within its 2% share; the tile's 0.57% adds to it
+=====================  ======================================================================
+
+Its port budgets count from the mean arrival of each clock at the part's own registers, as
+sign-off measured it:
+
+=========  ===========  ===========  ===========
+clock      SS           TT           FF
+=========  ===========  ===========  ===========
+clk        346.0 ps     278.8 ps     242.3 ps
+reg_clk    173.0 ps     126.9 ps     101.3 ps
+=========  ===========  ===========  ===========
+
+The ``clk`` reference comes 177.3 ps earlier at SS and 137.5 ps earlier at FF than the 16-lane
+top's in release 1.2's sign-off run (523.4 and 379.8 ps), because the trunk has one branch level
+fewer. The FFE and FEC of the 800G part land their
+clocks around that reference, with the same budgets as for the 16-lane top. The window in which
+they may land, which the hand-off check reads back from the set, was not measured for the part:
+its hand-off set has not been built.
+
+Hold at the tile pins. The tile takes the west inputs' earliest arrival 34 ps ahead of the
+array's budget of 0 (specification, Timing budgets). On the part's trunk flat timing at FF asks
+7.6 to 11.1 ps of a west input beyond the tile's own timing, by lane (array8 run 001), so the
+tile's budget covers every lane, the top pads no west input, and flat timing keeps at least
+29.3 ps of hold on every west path. The east outputs are padded at the top's side of the tile
+pins, 497 hold buffers in all.
 
 Open items
 ----------

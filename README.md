@@ -7,32 +7,54 @@ cancelled without multipliers by slicing every sample against four candidate thr
 and composing the choices in a look-ahead selection tree, and the thresholds adapt by sign-sign
 LMS. It is built on ASAP7 at 1.0625 GHz as one hardened lane tile (`dfe_lane`) placed 16 times
 in a column by the top level (`dfe_array`), which adds a register port, adaptation sequencers
-and error counters.
+and error counters. The same tile, unchanged, makes the 8-lane 800G part, whose top
+(`dfe_array8`) places it 8 times with the same top logic at 8 lanes.
 
-<img src="doc/images/dfe_lane.png" width="160" alt="routed dfe_lane tile"> <img src="doc/images/dfe_array.png" width="360" alt="south end of the routed dfe_array top"> <img src="doc/images/dfe_array_column.png" width="28" alt="whole column of the routed dfe_array top">
+<img src="doc/images/dfe_lane.png" width="160" alt="routed dfe_lane tile"> <img src="doc/images/dfe_array.png" width="360" alt="south end of the routed dfe_array top"> <img src="doc/images/dfe_array_column.png" width="28" alt="whole column of the routed dfe_array top"> <img src="doc/images/dfe_array8_column.png" width="28" alt="whole column of the routed dfe_array8 top">
 
 The routed lane tile (lane run 007): input registers and slicers on the west, the selection
 tree in the middle, decisions on the east, chain pins on the south and north edges. The south
 end of the routed top (array run 006): the strip of the top's own logic, tiles 0 and 1 above it,
 and the clock trunk in the west margin. The narrow picture beside it shows the whole top from
-the same run, with the 16 tiles in a column above the strip. The pictures are drawn from the
-routed layouts by `make lane-picture` and `make array-picture`.
+the same run, with the 16 tiles in a column above the strip, and the last one the 8-lane part's
+top (array8 run 001). The pictures are drawn from the routed layouts by `make lane-picture`,
+`make array-picture` and `make array8-picture`.
 
-**Status: signed off.** One `make signoff` from a fresh clone of commit 912958e, with build/
-empty, 6 threads and the locked limits beside it, gave `SIGNOFF PASS dfe_lane` and `SIGNOFF
-PASS dfe_array`, and every project script passed (`checks: 9 passed, 0 failed`). Its record is
-[runs/release_1_2_signoff.rst](runs/release_1_2_signoff.rst). Release 1.2 takes back two
-thirds of the array's hold buffers (41,202 to 13,201) with one hold budget across the tile
-boundary. The RTL is frozen at commit
-2ae72f3 (specification, RTL freeze). [signoff/pending](signoff/pending) is empty. What stays
-open outside sign-off:
+**Status: the 16-lane array is signed off (release 1.2); the 8-lane part is not.** One
+`make signoff` from a fresh clone of commit 912958e, with build/ empty, 6 threads and the
+locked limits beside it, gave `SIGNOFF PASS dfe_lane` and `SIGNOFF PASS dfe_array`, and every
+project script passed (`checks: 9 passed, 0 failed`). Its record is
+[runs/release_1_2_signoff.rst](runs/release_1_2_signoff.rst). The RTL is frozen at commit
+2ae72f3 (specification, RTL freeze); the 8-lane part's top module is new and changes no frozen
+file.
+
+The 8-lane part's layout closes on the 16-lane top's scripts without a change of setting
+(array8 run 001), and every project script passes at it, but its sign-off is open
+(`SIGNOFF OPEN dfe_array8 (not signed off): 25 passed; open: bench, coverage, mutants,
+gatesim`). The array bench, which is fixed for this change, expects tiles at
+lanes 8 to 15 in five of its runs, so the part's bench, coverage, gate-level and mutant checks
+fail and stand in [signoff/pending](signoff/pending). Release 1.3, one clean run of all three
+levels with the hand-off set, has not been made. What else stays open:
 
 - Six mutant survivors that no legal input at the ports can tell apart (design review,
   Surviving mutants). The command's proof step declined to try the array's ("the design is too
   large").
-- The top's static IR drop is 1.76% on VSS against its 2% share.
-- The top keeps 2,608 hold cells on the east outputs (runs/array_006_hold_budget.rst, Not
-  done).
+- The 16-lane top's static IR drop is 1.76% on VSS against its 2% share.
+- The 16-lane top keeps 2,608 hold cells on the east outputs (runs/array_006_hold_budget.rst,
+  Not done).
+- No bench run reaches `SEQ_CTRL` or `ERR_COUNT` of lanes 8 to 15 at 8 lanes (design review,
+  P1).
+
+## Release 1.3 (not made)
+
+Release 1.3 was to hand off the 16-lane array and the 8-lane part from one clean run of all
+three levels. The part's top, constraints and flow are in place: `make array8-all` builds it
+with the 16-lane top's scripts, `make checks8` runs the project's scripts at it, and `make
+signoff` and CI take it. The 16-lane top rebuilt with the constraints that serve both parts is
+identical to release 1.2's (the synthesized netlist, every stage's DEF and the final netlist,
+byte for byte; [runs/array8_001_first_layout.rst](runs/array8_001_first_layout.rst)), and the
+tile is not changed. The clean run, the hand-off set of the three levels and the comparison of
+its GDS with release 1.2's were not made.
 
 ## Release 1.2
 
@@ -61,6 +83,8 @@ the hand-off scripts, not the design or its flow.
 
 ## Targets and results
 
+### 16-lane array
+
 All figures come from the release 1.2 sign-off run (one `make signoff` from a fresh clone of
 commit 912958e: lane run 007, array run 006) and the project scripts of that run.
 
@@ -86,6 +110,30 @@ commit 912958e: lane run 007, array run 006) and the project scripts of that run
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; 100% line and branch coverage, mutants 30 of 30 and 18 of 20 | sign-off |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass; 99.4% lines and 98.2% branches, mutants 27 of 30 and 19 of 20 | sign-off |
 
+### 8-lane part
+
+These figures come from array8 run 001 (commit 77ac607, against lane run 007's tile), its
+sign-off runs and `make checks8` on that layout. They are no release run's.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS, `levels` 1 of 1 | SIGNOFF OPEN: 25 checks pass; bench, coverage, mutants and gate-level simulation open (fixed bench); `levels` 1 of 1 | sign-off |
+| throughput | 400 symbols per cycle | 400 (workload run) | sign-off bench check |
+| latency | at most 12 cycles, fixed | 6 cycles for every block | sign-off bench check |
+| core clock | 941 ps at SS, hold also at FF | setup +38.2 ps at SS, hold +2.5 ps at FF, tiles by their views | sign-off |
+| flat timing | setup and hold met at SS and FF in both modes | setup +34.3 ps at SS, hold +2.5 ps at FF | flat timing script |
+| views against flat timing | within 10 ps on every tile boundary path | worst 2.9 ps over 45,696 pin slacks | model against flat script |
+| block insertion and skew | at most 595 ps, skew within 100 ps | 387.9 ps late-derated at SS, skew 35.4 ps | clock insertion script |
+| channels between tiles | at most 10 um | 5.94 um | floorplan (lane pitch 129.6 um) |
+| SLVT share | at most 32% | 0.25% of the top's cells (the trunk), 0% in the tile | SLVT share script |
+| static IR drop | 3% per rail (1% tile, 2% top) | top 1.27% (VSS), sum with the tile 1.79% (VDD) | sign-off, IR-drop sum script |
+| scan shift | every chain | 16 chains of 1,873 to 1,883 flops | scan shift script |
+| four-state run | no control output unknown after reset | 0 unknown samples, 8 of 8 tiles | four-state script |
+| cells | about 5,500 of the top's own (limit 11,000) | 3,279 after synthesis, 11,319 routed | sign-off, flow reports |
+| hold buffers | | 554 in the top (497 east outputs, 57 scan), 5,802 with the tiles | hold accounting |
+| power | | 156.2 mW on the workload at TT | sign-off |
+| west-input hold on the shorter trunk | within the tile's 34 ps | flat timing asks 7.6 to 11.1 ps by lane | hold accounting |
+
 The runs are in [runs/runs.rst](runs/runs.rst), with a record of each that decided something:
 the hold budget in [runs/array_006_hold_budget.rst](runs/array_006_hold_budget.rst), release
 1.1's in [runs/release_1_1_signoff.rst](runs/release_1_1_signoff.rst), the one
@@ -106,17 +154,21 @@ wanted; every result is rebuilt from committed files.
 |---|---|
 | `make lane-all` | the tile from RTL to GDS, views, equivalence and checks |
 | `make array-all` | the top from RTL to GDS against the tile's views, with its picture |
+| `make array8-all` | the 8-lane part's top by the same rules, in `build/dfe_array8` |
 | `make checks` | the project's own scripts: extraction against sign-off's, tile utilization, SLVT share, clock insertion, flat timing, model against flat timing, IR-drop sum, scan shift, four-state simulation |
+| `make checks8` | the same scripts at the 8-lane part, in `build/checks/dfe_array8` |
 | `make checks-selftest` | each of those scripts run on a bad input, which it must refuse |
 | `make hold-budget` | the hold buffers of both routed levels by stage, cell and interface, each stage's loss of hold slack, and the west inputs' hold requirement split into its parts |
-| `make signoff` | every level from the committed files to GDS, the ECO stage included, the sign-off command on each level, then `make checks` |
+| `make signoff` | every level from the committed files to GDS, the ECO stage included, the sign-off command on each level, then `make checks` and `make checks8` |
 | `make handoff` | the set for chip integration in `build/handoff/` (views, layouts, netlists, parasitics and resolved constraints of both levels, with a manifest), read back against sign-off's slacks (`make handoff-check-selftest` shows the check refusing bad constraints) |
-| `make ci` | the CI steps: bench, coverage and mutants of both levels, the array bench at 8 lanes, the tile's flow with its checks and equivalence, the top through placement, early sign-off of both levels |
+| `make ci` | the CI steps: lock, design, bench, coverage and mutants of every level, the array bench on the 8-lane top in the simulator, the tile's flow with its checks and equivalence, both tops through placement, early sign-off of every level |
 | `signoff run signoff/dfe_lane.toml` | the tile's whole sign-off run (9 minutes at 6 jobs in release 1.1's run) |
 | `signoff run signoff/dfe_array.toml` | the top's whole sign-off run (53 minutes at 6 jobs in release 1.1's run, most of it DRC) |
+| `signoff run signoff/dfe_array8.toml` | the 8-lane part's whole sign-off run (31 minutes at 6 jobs in array8 run 001's first run) |
 
-The test command is `bash .ci/run`, which installs what it needs and runs `make ci` (14 minutes
-in a clean clone of commit 912958e with an empty HOME on 15 cores, beside a sign-off run, `ci: 9 passed, 0 failed`). The function steps run
+The test command is `bash .ci/run`, which installs what it needs and runs `make ci` (about 17
+minutes in a clean clone of commit f693bef with an empty HOME on 15 cores, beside a sign-off
+run, `ci: 12 passed, 0 failed`). The function steps run
 beside the flow steps, at thread and job counts that fit the machine together.
 
 The sign-off command checks everything except what the project's own scripts cover. Where an
