@@ -122,6 +122,34 @@ all levels' cells              182,686
 Every other check passed, lock, slack, clocks, electrical, grid, IR drop, DRC and LVS among
 them. The IR-drop sum script gives 1.794% on VDD (tile 0.568% and top 1.227%) against 3%.
 
+The bench's change
+------------------
+
+The array bench left the lock for this change only to drive the part's top without a parameter
+override. Its diff (commit 2c44368):
+
+::
+
+    -  // The 800G part's lane count (+define+DFE_ARRAY_TB_LANES=8) is passed to the design and the
+    -  // model. Without the define both keep their default, because sign-off refuses a bench that
+    -  // overrides the design's parameters.
+    +  // with +define+DFE_ARRAY_TB_LANES=8 the design is the 800G top, dfe_array8, and only the model
+    +  // takes the lane count, because sign-off refuses a bench that overrides the design's parameters
+     `ifdef DFE_ARRAY_TB_LANES
+    -  dfe_array #(
+    -    .LANES(LANES)
+    -  ) dut (
+    +  if (LANES != 8) begin : lane_count
+    +    initial $fatal(1, "DFE_ARRAY_TB_LANES is %0d, but only the 8-lane top dfe_array8 can be benched", LANES);
+    +  end
+    +
+    +  dfe_array8 dut (
+     `else
+       dfe_array dut (
+     `endif
+
+The 16-lane bench passes all 16 items as before (``--only design,bench``, 800 symbols a cycle).
+
 Not done
 --------
 
