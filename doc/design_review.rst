@@ -193,7 +193,7 @@ scripts, and its measured figures went into the fixes.
      - The strip at 8 lanes holds 683 flip-flops and 19 clock gates against 1,091 and 35, so its tree differs, and the 16-lane strip's offset of 28 to 29 ps cannot be carried over to the east outputs' hold allowance or the skew.
      - The offset is measured on the part's tree. Repair already takes it from the built tree at each run.
      - The clock tree stage's report; the clock insertion script.
-     - Measured: 10.0 ps at SS and 16.9 ps at FF, skew 27.1 ps (array8 run 001).
+     - Measured: 10.0 ps at SS and 16.9 ps at FF, skew 35.4 ps over every flop by the clock insertion script (array8 run 001).
    * - P4
      - low
      - The latest sink was planned near 420 ps late-derated, but 589.2 ps less 1.05 x 146 ps is 436 ps, and the neighbours' window moves by about 146 ps at SS and 110 ps at FF, not by one figure.
