@@ -466,9 +466,10 @@ builds another tree, and the strip's offset from the tiles' registers, which set
 outputs' hold allowance, is measured on the part's own tree. Array8 run 001 measured, on the
 flow's final extraction, the tile pins at 195.3 to 198.8 ps at SS, the latest sink at 387.9 ps
 late-derated, the strip's flops 10.0 ps after the tiles' registers at SS and 16.9 ps at FF, and
-a skew of 35.4 ps over every flop (clock insertion script). The neighbours' window at the ``ffe_*`` and ``fec_*`` pins is the mean
-arrival at the part's own port registers at each corner, earlier than the 16-lane top's by
-about 146 ps at SS and 110 ps at FF. The integration notes give it by corner.
+a skew of 35.4 ps over every flop (clock insertion script). The port budgets count from the
+mean arrival at the part's own port registers at each corner, which sign-off put 177.3 ps
+earlier at SS and 137.5 ps earlier at FF than the 16-lane top's. The integration notes give it
+by corner.
 
 Power. The grid is the 16-lane top's (rails on M1 and M2, straps on M5 to M9, tiles joined from
 their M6 pins to the M7 straps). The top's share of the IR-drop limit is 2% and the tile's 1%.

@@ -120,7 +120,8 @@ all levels' cells              182,686
 =============================  ====================================
 
 Every other check passed, lock, slack, clocks, electrical, grid, IR drop, DRC and LVS among
-them. The IR-drop sum script gives 1.794% on VDD (tile 0.568% and top 1.227%) against 3%.
+them. The IR-drop sum script gives 1.794% on VDD (tile 0.568% and top 1.227%) against 3%, and
+``make checks8`` on this layout and its sign-off ended ``checks: 9 passed, 0 failed``.
 
 The bench's change
 ------------------
