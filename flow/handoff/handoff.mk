@@ -2,8 +2,17 @@
 HANDOFF ?= build/handoff
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = ss tt ff
-HANDOFF_DESIGNS = dfe_lane dfe_array
+HANDOFF_TILE = dfe_lane
+HANDOFF_DESIGNS = $(HANDOFF_TILE) dfe_array dfe_array8
 HANDOFF_SIGNOFF = build/signoff
+
+# build folder and constraints of each design
+HANDOFF_BUILD_dfe_lane = $(LANE_BUILD)
+HANDOFF_BUILD_dfe_array = $(ARRAY_BUILD)
+HANDOFF_BUILD_dfe_array8 = $(ARRAY8_BUILD)
+HANDOFF_CONSTRAINTS_dfe_lane = dfe_lane
+HANDOFF_CONSTRAINTS_dfe_array = dfe_array
+HANDOFF_CONSTRAINTS_dfe_array8 = dfe_array
 
 # The constraints are resolved in the timer that sign-off runs. On the same parasitics the
 # router's own timer took another reference register and a mean arrival 0.3 ps apart. The
@@ -11,13 +20,28 @@ HANDOFF_SIGNOFF = build/signoff
 HANDOFF_TIMER ?= openroad
 HANDOFF_STA ?= sta
 
-# The final layouts, GDS and views of both levels. Empty it to collect what is already built.
-HANDOFF_BUILT ?= $(LANE_VIEWS)/passed $(LANE_BUILD)/6_final.gds $(ARRAY_BUILD)/6_final.gds
+# The final layouts, GDS and views of every design. Empty it to collect what is already built.
+HANDOFF_BUILT ?= $(LANE_VIEWS)/passed \
+    $(foreach design,$(HANDOFF_DESIGNS),$(call handoff_build,$(design))/6_final.gds)
+
+# The 8-lane part's layout is built by a make of its own, which runs the top's rules in its
+# build folder. That make reads this file too, and must keep the top's rule for the folder.
+ifneq ($(ARRAY8_BUILD),$(ARRAY_BUILD))
+$(ARRAY8_BUILD)/6_final.gds: FORCE
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory array8-gds
+endif
 
 handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 handoff_signoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(call handoff_upper,$(2)).spef
 handoff_part = $(word $(1),$(subst _, ,$(2)))
 handoff_field = $(word $(1),$(subst ., ,$(2)))
+handoff_build = $(HANDOFF_BUILD_$(1))
+handoff_is_top = $(filter-out $(HANDOFF_TILE),$(1))
+handoff_tile_lib = $(if $(call handoff_is_top,$(1)),$(HANDOFF)/$(HANDOFF_TILE)_$(2).lib)
+
+# The tile is read with its own LEF files, a top with the tile's hand-off views.
+handoff_lefs = $(if $(call handoff_is_top,$(1)), \
+    $(filter-out $(LANE_LEF),$(ARRAY_LEFS)) $(HANDOFF)/$(HANDOFF_TILE).lef,$(LANE_LEFS))
 
 # The kit's clock gates carry a condition on their clock arcs, under which the timer passes no
 # clock through a gate whose scan enable is held high, and the registers behind it drop out of
@@ -39,62 +63,61 @@ handoff: $(HANDOFF)/MANIFEST.txt
 
 # views, layouts, netlists and parasitics
 $(HANDOFF)/files.done: $(HANDOFF_BUILT)
-	@echo "handoff: collecting the views of $(LANE_BUILD) and $(ARRAY_BUILD)"
 	@mkdir -p $(HANDOFF)
-	@rm -f $(HANDOFF)/dfe_lane*.lib
-	@cp $(LANE_VIEWS)/dfe_lane.lef $(LANE_VIEWS)/*.lib $(HANDOFF)/
-	@cp $(LANE_BUILD)/6_final.gds $(HANDOFF)/dfe_lane.gds
-	@cp $(LANE_BUILD)/6_final.v $(HANDOFF)/dfe_lane.v
-	@cp $(ARRAY_BUILD)/6_final.gds $(HANDOFF)/dfe_array.gds
-	@cp $(ARRAY_BUILD)/6_final.v $(HANDOFF)/dfe_array.v
-	@for corner in $(HANDOFF_CORNERS); do \
-	    cp $(LANE_BUILD)/6_final_$$corner.spef $(HANDOFF)/dfe_lane_$$corner.spef && \
-	    cp $(ARRAY_BUILD)/6_final_$$corner.spef $(HANDOFF)/dfe_array_$$corner.spef || exit 1; \
-	done
+	@rm -f $(HANDOFF)/$(HANDOFF_TILE)*.lib
+	@cp $(LANE_VIEWS)/$(HANDOFF_TILE).lef $(LANE_VIEWS)/*.lib $(HANDOFF)/
+	@$(foreach design,$(HANDOFF_DESIGNS), \
+	    echo "handoff: collecting $(design) from $(call handoff_build,$(design))" && \
+	    cp $(call handoff_build,$(design))/6_final.gds $(HANDOFF)/$(design).gds && \
+	    cp $(call handoff_build,$(design))/6_final.v $(HANDOFF)/$(design).v && \
+	    $(foreach corner,$(HANDOFF_CORNERS), \
+	        cp $(call handoff_build,$(design))/6_final_$(corner).spef $(HANDOFF)/$(design)_$(corner).spef &&)) true
 	@touch $@
 
 # Each constraint is resolved with sign-off's extraction of the same layout, so the port
-# budgets and bounds take the clock arrivals that sign-off took.
+# budgets and bounds take the clock arrivals that sign-off took. A top is matched on the
+# tile's views too.
+handoff_signed_files = $(call handoff_build,$(1))/6_final.def $(call handoff_build,$(1))/6_final.gds \
+    $(if $(call handoff_is_top,$(1)),$(LANE_VIEWS)/$(HANDOFF_TILE).lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS)/$(HANDOFF_TILE)_$(corner).lib))
+
 $(HANDOFF)/signoff.matched: $(HANDOFF)/files.done $(wildcard $(HANDOFF_SIGNOFF)/*/report.json)
-	@python3 flow/handoff/handoff.py same $(HANDOFF_SIGNOFF)/dfe_lane/report.json \
-	    $(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.gds
-	@python3 flow/handoff/handoff.py same $(HANDOFF_SIGNOFF)/dfe_array/report.json \
-	    $(ARRAY_BUILD)/6_final.def $(ARRAY_BUILD)/6_final.gds $(LANE_VIEWS)/dfe_lane.lef \
-	    $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS)/dfe_lane_$(corner).lib)
+	@$(foreach design,$(HANDOFF_DESIGNS), \
+	    python3 flow/handoff/handoff.py same $(HANDOFF_SIGNOFF)/$(design)/report.json \
+	        $(call handoff_signed_files,$(design)) &&) true
 	@touch $@
 
 # constraints of each mode and corner, one session each as sign-off reads them
 HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
-HANDOFF_LANE_SDC = $(HANDOFF_CASES:%=$(HANDOFF)/dfe_lane_%.sdc)
-HANDOFF_ARRAY_SDC = $(HANDOFF_CASES:%=$(HANDOFF)/dfe_array_%.sdc)
-HANDOFF_SDC = $(HANDOFF_LANE_SDC) $(HANDOFF_ARRAY_SDC)
+HANDOFF_SDC = $(foreach design,$(HANDOFF_DESIGNS),$(HANDOFF_CASES:%=$(HANDOFF)/$(design)_%.sdc))
 HANDOFF_SDC_INPUTS = $(HANDOFF)/signoff.matched flow/handoff/write_sdc.tcl \
     $(foreach corner,$(HANDOFF_CORNERS),$(filter $(HANDOFF)/%,$(call handoff_libs,$(corner))))
 
-# $(1) design, $(2) layout, $(3) LEF files, $(4) the tile's views
+# $(1) design
 handoff_write_sdc = mkdir -p $(HANDOFF)/logs && \
     HANDOFF_DESIGN=$(1) HANDOFF_MODE=$(call handoff_part,1,$*) HANDOFF_CORNER=$(call handoff_part,2,$*) \
-    HANDOFF_SOURCE_SDC=constraints/$(1)_$(call handoff_part,1,$*).sdc HANDOFF_DEF=$(2) HANDOFF_LEFS='$(3)' \
-    HANDOFF_LIBS='$(call handoff_libs,$(call handoff_part,2,$*)) $(if $(4),$(4)_$(call handoff_part,2,$*).lib)' \
+    HANDOFF_SOURCE_SDC=constraints/$(HANDOFF_CONSTRAINTS_$(1))_$(call handoff_part,1,$*).sdc \
+    HANDOFF_DEF=$(call handoff_build,$(1))/6_final.def HANDOFF_LEFS='$(call handoff_lefs,$(1))' \
+    HANDOFF_LIBS='$(call handoff_libs,$(call handoff_part,2,$*)) \
+    $(call handoff_tile_lib,$(1),$(call handoff_part,2,$*))' \
     HANDOFF_SPEF=$(call handoff_signoff_spef,$(1),$(call handoff_part,2,$*)) HANDOFF_OUT=$@ \
     $(HANDOFF_TIMER) -exit -no_splash -threads $(THREADS) flow/handoff/write_sdc.tcl \
     > $(HANDOFF)/logs/$(notdir $@).log 2>&1 || { grep -m 3 -E '^Error' $(HANDOFF)/logs/$(notdir $@).log; exit 1; }; \
     ! grep -n -E '$(PNR_UNMATCHED)' $(HANDOFF)/logs/$(notdir $@).log || { rm -f $@; exit 1; }
 
-$(HANDOFF_LANE_SDC): $(HANDOFF)/dfe_lane_%.sdc: $(HANDOFF_SDC_INPUTS) constraints/dfe_lane_func.sdc \
-    constraints/dfe_lane_shift.sdc
-	@echo "handoff: dfe_lane constraints, $(subst _, at ,$*)"
-	@$(call handoff_write_sdc,dfe_lane,$(LANE_BUILD)/6_final.def,$(LANE_LEFS))
+# $(1) design
+define handoff_sdc_rules
+$(HANDOFF_CASES:%=$(HANDOFF)/$(1)_%.sdc): $(HANDOFF)/$(1)_%.sdc: $(HANDOFF_SDC_INPUTS) \
+    $(HANDOFF_MODES:%=constraints/$(HANDOFF_CONSTRAINTS_$(1))_%.sdc)
+	@echo "handoff: $(1) constraints, $$(subst _, at ,$$*)"
+	@$$(call handoff_write_sdc,$(1))
+endef
 
-$(HANDOFF_ARRAY_SDC): $(HANDOFF)/dfe_array_%.sdc: $(HANDOFF_SDC_INPUTS) constraints/dfe_array_func.sdc \
-    constraints/dfe_array_shift.sdc
-	@echo "handoff: dfe_array constraints, $(subst _, at ,$*)"
-	@$(call handoff_write_sdc,dfe_array,$(ARRAY_BUILD)/6_final.def, \
-	    $(filter-out $(LANE_LEF),$(ARRAY_LEFS)) $(HANDOFF)/dfe_lane.lef,$(HANDOFF)/dfe_lane)
+$(foreach design,$(HANDOFF_DESIGNS),$(eval $(call handoff_sdc_rules,$(design))))
 
 # file sums, commit and state of the checkout
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF)/files.done $(HANDOFF_SDC) FORCE
-	@python3 flow/handoff/handoff.py manifest $(HANDOFF) > $@.next && mv $@.next $@
+	@python3 flow/handoff/handoff.py manifest $(HANDOFF) $(HANDOFF_DESIGNS) > $@.next && mv $@.next $@
 	@head -3 $@
 
 # Each constraint file is read back with the set's netlist and views alone, once with
@@ -107,7 +130,7 @@ HANDOFF_READ_BACK = $(foreach design,$(HANDOFF_DESIGNS),$(foreach mode,$(HANDOFF
 
 # $(1) result, $(2) design, $(3) corner, $(4) constraints, $(5) parasitics
 handoff_read_back = mkdir -p $(dir $(1)) && \
-    HANDOFF_LIBS='$(call handoff_libs,$(3)) $(if $(filter dfe_array,$(2)),$(HANDOFF)/dfe_lane_$(3).lib)' \
+    HANDOFF_LIBS='$(call handoff_libs,$(3)) $(call handoff_tile_lib,$(2),$(3))' \
     HANDOFF_NETLIST=$(HANDOFF)/$(2).v HANDOFF_TOP=$(2) HANDOFF_SDC=$(strip $(4)) HANDOFF_SPEF=$(strip $(5)) \
     HANDOFF_RESULT=$(1) \
     $(HANDOFF_STA) -no_splash -exit -threads $(THREADS) flow/handoff/read_back.tcl > $(basename $(1)).log 2>&1

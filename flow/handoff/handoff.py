@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 TOLERANCE_PS = 1.0
-SET_FILES = re.compile(r"^dfe_\w+\.(lef|gds|v|lib|spef|sdc)$")
+SET_SUFFIXES = "lef|gds|v|lib|spef|sdc"
 # the timer's warnings that a name or a list matches nothing
 UNMATCHED = re.compile(r"^Warning (138|349|351|354|361|363|366|471): |^Warning \d+: .*not found")
 PARASITICS = {"signoff": "sign-off's SPEF", "flow": "hand-off SPEF"}
@@ -55,9 +55,14 @@ def git(*words):
 
 def manifest(args):
     folder = Path(args.folder)
-    files = sorted(path for path in folder.iterdir() if SET_FILES.match(path.name))
+    designs = "|".join(re.escape(design) for design in args.designs)
+    names = re.compile(rf"^({designs})(_\w+)?\.({SET_SUFFIXES})$")
+    files = sorted(path for path in folder.iterdir() if names.match(path.name))
     changed = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
-    print(f"# hand-off set of dfe_lane and dfe_array, {len(files)} files")
+    listed = args.designs[-1]
+    if len(args.designs) > 1:
+        listed = f"{', '.join(args.designs[:-1])} and {listed}"
+    print(f"# hand-off set of {listed}, {len(files)} files")
     print(f"# commit {git('rev-parse', 'HEAD').strip()}")
     print(f"# checkout {'clean' if not changed else f'not clean, {len(changed)} paths changed or new'}")
     for path in files:
@@ -156,6 +161,7 @@ command.add_argument("files", nargs="+")
 command.set_defaults(run=same)
 command = commands.add_parser("manifest")
 command.add_argument("folder")
+command.add_argument("designs", nargs="+")
 command.set_defaults(run=manifest)
 command = commands.add_parser("compare")
 command.add_argument("--results", required=True)
