@@ -304,8 +304,10 @@ The 8-lane part
 
 The 800G part's top, ``dfe_array8``, is the same top logic at ``LANES`` = 8 (specification, The
 8-lane part). It takes the tile from this set unchanged: its LEF, GDS, netlist, Liberty views,
-parasitics and constraints. The figures below come from array8 run 001 (commit 77ac607) and its
-sign-off run, not from a release run.
+parasitics and constraints. Its own files in the hand-off set are ``dfe_array8.gds``,
+``dfe_array8.v``, ``dfe_array8_CORNER.spef`` and ``dfe_array8_MODE_CORNER.sdc``, made as the 16-lane
+top's are. The figures below come from array8 run 001 (commit 77ac607) and its sign-off run,
+not from a release run.
 
 =====================  ======================================================================
 item                   8-lane part
@@ -333,9 +335,21 @@ reg_clk    173.0 ps     126.9 ps     101.3 ps
 The ``clk`` reference comes 177.3 ps earlier at SS and 137.5 ps earlier at FF than the 16-lane
 top's in release 1.2's sign-off run (523.4 and 379.8 ps), because the trunk has one branch level
 fewer. The FFE and FEC of the 800G part land their
-clocks around that reference, with the same budgets as for the 16-lane top. The window in which
-they may land, which the hand-off check reads back from the set, was not measured for the part:
-its hand-off set has not been built.
+clocks around that reference, with the same budgets as for the 16-lane top. The hand-off check, read back from the
+set with sign-off's extraction (array8 run 001), gives the window in ``func``:
+
+=========================  ================  ==============  ==============  ==============
+neighbour                  limit             SS              TT              FF
+=========================  ================  ==============  ==============  ==============
+FFE clock, earlier         west input hold   82.7 ps         59.8 ps         46.0 ps
+FFE clock, later           west input setup  224.9 ps        315.1 ps        361.3 ps
+FEC clock, earlier         east output       202.3 ps        299.4 ps        356.1 ps
+                           setup
+FEC clock, later           east output hold  124.0 ps        78.6 ps         52.0 ps
+=========================  ================  ==============  ==============  ==============
+
+The binding figures are at FF, where the FFE's clock may be at most 46.0 ps early and the
+FEC's at most 52.0 ps late.
 
 Hold at the tile pins. The tile takes the west inputs' earliest arrival 34 ps ahead of the
 array's budget of 0 (specification, Timing budgets). On the part's trunk flat timing at FF asks

@@ -123,6 +123,20 @@ Every other check passed, lock, slack, clocks, electrical, grid, IR drop, DRC an
 them. The IR-drop sum script gives 1.794% on VDD (tile 0.568% and top 1.227%) against 3%, and
 ``make checks8`` on this layout and its sign-off ended ``checks: 9 passed, 0 failed``.
 
+Hand-off
+--------
+
+``make handoff`` ran on these layouts (the tile of lane run 007, the 16-lane top rebuilt as
+above and this part), in a working checkout at commit b60b17e with the hand-off scripts' change
+not yet committed, into a folder of its own. Each set was matched to its sign-off report and
+read back against its slacks:
+
+::
+
+    dfe_array8  func   FF      hold      2.464            2.464  +0.000          2.464  +0.000
+    window: dfe_array8 func FF, worst slack in ps: west setup 361.3, west hold 46.0, east setup 356.1, east hold 52.0
+    PASS handoff: 72 slacks within 1 ps of sign-off, no unmatched name
+
 The bench's change
 ------------------
 

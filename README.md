@@ -53,8 +53,10 @@ with the 16-lane top's scripts, `make checks8` runs the project's scripts at it,
 signoff` and CI take it. The 16-lane top rebuilt with the constraints that serve both parts is
 identical to release 1.2's (the synthesized netlist, every stage's DEF and the final netlist,
 byte for byte; [runs/array8_001_first_layout.rst](runs/array8_001_first_layout.rst)), and the
-tile is not changed. The clean run, the hand-off set of the three levels and the comparison of
-its GDS with release 1.2's were not made.
+tile is not changed. `make handoff` now builds and reads back the sets of all three levels;
+on the working layouts it passed (`PASS handoff: 72 slacks within 1 ps of sign-off`). The clean
+run, and with it the release's hand-off set and the comparison of its GDS with release 1.2's,
+were not made.
 
 ## Release 1.2
 
@@ -160,7 +162,7 @@ wanted; every result is rebuilt from committed files.
 | `make checks-selftest` | each of those scripts run on a bad input, which it must refuse |
 | `make hold-budget` | the hold buffers of both routed levels by stage, cell and interface, each stage's loss of hold slack, and the west inputs' hold requirement split into its parts |
 | `make signoff` | every level from the committed files to GDS, the ECO stage included, the sign-off command on each level, then `make checks` and `make checks8` |
-| `make handoff` | the set for chip integration in `build/handoff/` (views, layouts, netlists, parasitics and resolved constraints of both levels, with a manifest), read back against sign-off's slacks (`make handoff-check-selftest` shows the check refusing bad constraints) |
+| `make handoff` | the set for chip integration in `build/handoff/` (views, layouts, netlists, parasitics and resolved constraints of the tile and both tops, with a manifest), read back against sign-off's slacks (`make handoff-check-selftest` shows the check refusing bad constraints) |
 | `make ci` | the CI steps: lock, design, bench, coverage and mutants of every level, the array bench on the 8-lane top in the simulator, the tile's flow with its checks and equivalence, both tops through placement, early sign-off of every level |
 | `signoff run signoff/dfe_lane.toml` | the tile's whole sign-off run (9 minutes at 6 jobs in release 1.1's run) |
 | `signoff run signoff/dfe_array.toml` | the top's whole sign-off run (53 minutes at 6 jobs in release 1.1's run, most of it DRC) |
