@@ -128,8 +128,11 @@ Hand-off
 
 ``make handoff`` ran on these layouts (the tile of lane run 007, the 16-lane top rebuilt as
 above and this part), in a working checkout at commit b60b17e with the hand-off scripts' change
-not yet committed, into a folder of its own. Each set was matched to its sign-off report and
-read back against its slacks:
+not yet committed, into a folder of its own. Each set was matched to the sign-off report in
+the working build folder, whose verdicts were PASS for the tile, OPEN for this part, and FAIL
+for the 16-lane top: that report was an earlier run on the same layout, made before release
+1.2's last constraint change, whose ``constrained`` check failed. The read-back compares slacks
+and names, not verdicts:
 
 ::
 
