@@ -315,7 +315,8 @@ lane-check-views-selftest: $(LANE_VIEWS)/passed
 # step ends. The last line counts the steps, and a step without a result counts as failed.
 CI_BUILD = build/ci
 CI_LOGS = $(CI_BUILD)/logs
-CI_FUNCTION_STEPS = ci-lane-function ci-array-function ci-array8-function ci-array-lanes8 ci-array-lanes8-selftest
+CI_FUNCTION_STEPS = ci-lane-function ci-array-function ci-array8-function ci-array-lanes8 ci-array-lanes8-selftest \
+    ci-register-map
 CI_FLOW_STEPS = lane-all lane-check-selftest array-place ci-array-early array8-place ci-array8-early
 CI_AFTER_LANE_STEPS = ci-lane-early
 CI_STEPS = $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS) $(CI_AFTER_LANE_STEPS)
@@ -325,7 +326,7 @@ CI_AFTER_LANE_SETTINGS = SIGNOFF_JOBS=2 -o $(LANE_BUILD)/3_place.odb -o $(LANE_B
 SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: ci ci-lane-function ci-array-function ci-array8-function ci-lane-early ci-array-early ci-array8-early \
-    ci-array-lanes8 ci-array-lanes8-selftest
+    ci-array-lanes8 ci-array-lanes8-selftest ci-register-map
 
 # $(1) steps, $(2) settings
 ci_group = for step in $(1); do \
@@ -399,6 +400,12 @@ ci-array-lanes8-selftest:
 	    || { echo "$(LANES8_BUILD)/selftest/sim.log lacks '$$line'"; exit 1; }; done \
 	    < tests/cases/lanes8_model_sixteen/expected.txt
 	@echo "lanes8: the bench refused the model with 16 lanes"
+
+# the register map of the lanes without a tile at both tops' RTL, and its refusals
+ci-register-map:
+	@$(MAKE) --no-print-directory check-register_map CHECKS_BUILD=$(CI_BUILD)/register_map
+	@$(MAKE) --no-print-directory check-register_map ARRAY_TOP=dfe_array8 CHECKS_BUILD=$(CI_BUILD)/register_map/dfe_array8
+	@$(MAKE) --no-print-directory check-register_map-selftest CHECKS_BUILD=$(CI_BUILD)/register_map
 
 -include $(wildcard flow/array/*.mk)
 

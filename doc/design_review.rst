@@ -180,8 +180,8 @@ scripts, and its measured figures went into the fixes.
      - medium
      - A write to ``SEQ_CTRL[9]`` (0x0019) at 8 lanes. The chain master's description gives only the rule that sends ``ADAPT_CTRL`` down the chain with hop 9, which no tile answers, so ``reg_ack`` would never rise. At 16 lanes every address from 0x0010 to 0x002F has a lane, so no 16-lane run can tell.
      - The specification states the rule: the chain master decodes a top register of a lane only below ``LANES``, so the access goes on no chain and completes in its grant cycle with data 0. The RTL's decode was read and does this.
-     - Reading of the chain master's decode. No bench run reaches ``SEQ_CTRL`` or ``ERR_COUNT`` of lanes 8 to 15; the bench's tests are fixed for this change, so the gap stays open.
-     - Open in test.
+     - The register map script (``make checks8``, and CI at both tops' RTL). It writes and reads every address of lanes 8 to 31, ``SEQ_CTRL[8]`` to ``SEQ_CTRL[15]`` and ``ERR_COUNT[8]`` to ``ERR_COUNT[15]`` among them, and requires data 0 and an acknowledge within 10 ``reg_clk`` cycles. Its self-test refuses a chain master that sends these accesses down the chain (no ``reg_ack`` for lane 8) and the 16-lane top under the 8-lane map. The array bench's tests are fixed for this change and still reach none of these addresses.
+     - Fixed and tested: ``PASS register_map: dfe_array8, 496 addresses of lanes 8 to 31 read 0 after a write``.
    * - P2
      - medium
      - The section named no run that measures the part's 400 symbols a cycle or gives its activity for power, nor its sign-off configuration, scan shift, four-state run, flat comparison, insertion script, CI steps or hand-off, and the interface manual gave neither the part's ports nor its ``ID`` value.

@@ -246,8 +246,9 @@ address        name              kind  fields                                   
                                        saturating; a write of any value clears it
 =============  ================  ====  =============================================  ==============
 
-Other top addresses, and ``SEQ_CTRL`` and ``ERR_COUNT`` of lanes at or above ``LANES``, read 0
-and ignore writes. Unlisted bits read 0.
+``SEQ_CTRL`` and ``ERR_COUNT`` have 16 slots each, for lanes 0 to 15, so ``0x0010 + L`` of a lane
+at 16 or above is ``ERR_COUNT[L - 16]``. Other top addresses, and the slots of lanes from
+``LANES`` to 15, read 0 and ignore writes. Unlisted bits read 0.
 
 Adaptation sequencers
 ~~~~~~~~~~~~~~~~~~~~~

@@ -522,6 +522,8 @@ four-state run, flat timing, views
 against flat timing, insertion and
 skew, IR-drop sum, extraction,
 SLVT share
+the register map of lanes 8 to 31      ``make checks8`` (register map script), at the
+                                       part's RTL
 early sign-off and the flow through    CI (``make ci``)
 global placement
 hand-off set and its read-back         ``make handoff``

@@ -2,7 +2,8 @@
 # They run at one top, ARRAY_TOP, whose layout is in ARRAY_BUILD: the 16-lane array by default,
 # the 8-lane part through checks8.
 CHECKS_BUILD ?= build/checks
-CHECK_NAMES = extraction tile_utilization vt_share clock_insertion flat_timing model_vs_flat ir_sum scan_shift four_state
+CHECK_NAMES = extraction tile_utilization vt_share clock_insertion flat_timing model_vs_flat ir_sum scan_shift four_state \
+    register_map
 ARRAY_TOP ?= dfe_array
 ARRAY_BUILD ?= build/$(ARRAY_TOP)
 LANE_BUILD ?= build/dfe_lane
@@ -329,3 +330,42 @@ check-four_state-selftest:
 	@grep -E '^FAIL' $(CHECKS_BUILD)/selftest/four_state/sim.log
 	@$(call expect_refusal,tests/cases/four_state_report_unreset,$(CHECKS_BUILD)/selftest/four_state/sim.log)
 	@echo "four_state: the check refused the report register without its reset"
+
+# register map at the top's RTL: every address of the lanes without a tile reads 0 after a write
+register_map_rtl = rtl/dfe_pkg.sv rtl/sync_cell.sv rtl/clock_gate.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/dfe_lane.sv \
+    $(sort $(wildcard rtl/top_*.sv)) rtl/dfe_array.sv $(filter-out rtl/dfe_array.sv,rtl/$(1).sv) tb/cells/icg_model.sv
+top_lanes = $(if $(filter dfe_array8,$(1)),8,16)
+
+# The bench takes the top and the lane count of its expectations from the file list. A run
+# passes only on its own PASS line.
+# $(1) folder, $(2) top, $(3) lanes expected, $(4) sources
+register_map_run = mkdir -p $(1) && \
+    printf '%s\n' +define+REGISTER_MAP_TOP=$(2) +define+REGISTER_MAP_LANES=$(3) $(4) scripts/register_map_tb.sv \
+        > $(1)/files.f && \
+    { $(call sim_run,$(1)/files.f,register_map_tb,$(1)/sim.log); status=$$?; \
+      $(call show_verdict,register_map,$(1)/sim.log); test $$status -eq 0 && grep -q '^PASS register_map:' $(1)/sim.log; }
+
+check-register_map:
+	@$(call sim_missing,register_map)
+	@$(call register_map_run,$(CHECKS_BUILD)/register_map,$(ARRAY_TOP),$(call top_lanes,$(ARRAY_TOP)), \
+	    $(call register_map_rtl,$(ARRAY_TOP)))
+
+# The 16-lane top under the 8-lane part's map answers at lanes 8 to 15, and the chain master
+# that sends every lane access down the chain leaves lane 8 of the 8-lane part unanswered.
+check-register_map-selftest:
+	@$(call sim_missing,register_map)
+	@rm -rf $(CHECKS_BUILD)/selftest/register_map && mkdir -p $(CHECKS_BUILD)/selftest/register_map
+	@! { $(call register_map_run,$(CHECKS_BUILD)/selftest/register_map/sixteen_tiles,dfe_array,8, \
+	    $(call register_map_rtl,dfe_array)); } > /dev/null
+	@grep -E '^FAIL' $(CHECKS_BUILD)/selftest/register_map/sixteen_tiles/sim.log
+	@$(call expect_refusal,tests/cases/register_map_sixteen_tiles,$(CHECKS_BUILD)/selftest/register_map/sixteen_tiles/sim.log)
+	@echo "register_map: the check refused the 16-lane top under the 8-lane part's map"
+	@mkdir -p $(CHECKS_BUILD)/selftest/register_map/chain_beyond_tiles
+	@sed -f tests/cases/register_map_chain_beyond_tiles/every_lane.sed rtl/top_chain_master.sv \
+	    > $(CHECKS_BUILD)/selftest/register_map/chain_beyond_tiles/top_chain_master.sv
+	@! { $(call register_map_run,$(CHECKS_BUILD)/selftest/register_map/chain_beyond_tiles,dfe_array8,8, \
+	    $(subst rtl/top_chain_master.sv,$(CHECKS_BUILD)/selftest/register_map/chain_beyond_tiles/top_chain_master.sv, \
+	    $(call register_map_rtl,dfe_array8))); } > /dev/null
+	@grep -E '^FAIL' $(CHECKS_BUILD)/selftest/register_map/chain_beyond_tiles/sim.log
+	@$(call expect_refusal,tests/cases/register_map_chain_beyond_tiles,$(CHECKS_BUILD)/selftest/register_map/chain_beyond_tiles/sim.log)
+	@echo "register_map: the check refused the chain master that sends lanes without a tile down the chain"

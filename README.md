@@ -157,7 +157,7 @@ wanted; every result is rebuilt from committed files.
 | `make lane-all` | the tile from RTL to GDS, views, equivalence and checks |
 | `make array-all` | the top from RTL to GDS against the tile's views, with its picture |
 | `make array8-all` | the 8-lane part's top by the same rules, in `build/dfe_array8` |
-| `make checks` | the project's own scripts: extraction against sign-off's, tile utilization, SLVT share, clock insertion, flat timing, model against flat timing, IR-drop sum, scan shift, four-state simulation |
+| `make checks` | the project's own scripts: extraction against sign-off's, tile utilization, SLVT share, clock insertion, flat timing, model against flat timing, IR-drop sum, scan shift, four-state simulation, register map of the lanes without a tile |
 | `make checks8` | the same scripts at the 8-lane part, in `build/checks/dfe_array8` |
 | `make checks-selftest` | each of those scripts run on a bad input, which it must refuse |
 | `make hold-budget` | the hold buffers of both routed levels by stage, cell and interface, each stage's loss of hold slack, and the west inputs' hold requirement split into its parts |
