@@ -8,6 +8,8 @@ in the interface manual (Egeria-DFE interface), and sizes and budgets in the spe
 figures below come from release 1.1's sign-off run (Runs, release 1.1 sign-off run), lane run
 006 for the tile and array run 005 for the top, and from the hand-off check on those two
 layouts, unless a table names an earlier run. Both levels are signed off (SIGNOFF PASS).
+Release 1.3's run (Runs, release 1.3 sign-off run) rebuilt the tile and the 16-lane top identical
+to release 1.2's and handed off all three levels, the 8-lane part among them.
 
 Hand-off set
 ------------
@@ -306,8 +308,8 @@ The 800G part's top, ``dfe_array8``, is the same top logic at ``LANES`` = 8 (spe
 8-lane part). It takes the tile from this set unchanged: its LEF, GDS, netlist, Liberty views,
 parasitics and constraints. Its own files in the hand-off set are ``dfe_array8.gds``,
 ``dfe_array8.v``, ``dfe_array8_CORNER.spef`` and ``dfe_array8_MODE_CORNER.sdc``, made as the 16-lane
-top's are. The figures below come from array8 run 001 (commit 77ac607) and its sign-off run,
-not from a release run.
+top's are. The figures below come from release 1.3's sign-off run and hand-off check, which
+rebuilt array8 run 001 byte for byte. The part's sign-off is OPEN, not PASS (Open items).
 
 =====================  ======================================================================
 item                   8-lane part
@@ -336,7 +338,7 @@ The ``clk`` reference comes 177.3 ps earlier at SS and 137.5 ps earlier at FF th
 top's in release 1.2's sign-off run (523.4 and 379.8 ps), because the trunk has one branch level
 fewer. The FFE and FEC of the 800G part land their
 clocks around that reference, with the same budgets as for the 16-lane top. The hand-off check, read back from the
-set with sign-off's extraction (array8 run 001), gives the window in ``func``:
+set with sign-off's extraction (release 1.3 run), gives the window in ``func``:
 
 =========================  ================  ==============  ==============  ==============
 neighbour                  limit             SS              TT              FF
@@ -361,8 +363,13 @@ pins, 497 hold buffers in all.
 Open items
 ----------
 
-Both levels are signed off: release 1.1's run gave SIGNOFF PASS at both levels, and every project
-script passed. The pending list is empty. What remains:
+The tile and the 16-lane top are signed off: release 1.1's, 1.2's and 1.3's runs gave SIGNOFF
+PASS at both levels, and every project script passed. The 8-lane part is not signed off.
+Release 1.3's run gave ``SIGNOFF OPEN dfe_array8 (not signed off): 26 passed; open: bench,
+coverage, mutants, gatesim``, because five runs of the array bench, which is fixed for this
+change, expect tiles at lanes 8 to 15. Those four checks stand in the pending list. The
+register map script shows every address of lanes 8 to 31 reading 0 at the part's RTL. What
+else remains:
 
 - Six mutant survivors change no output under legal stimulus (design review, Surviving
   mutants), and the sign-off command's proof step declined the array's as too large.

@@ -21,3 +21,6 @@ lane 007    dfe_lane    routed      +39.7      0          +2.6 (FF)   0         
 array 006   dfe_array   routed      +72.4      0          +4.2 (FF)   0         0     21,459 cells, 2,705 hold buffers; release 1.2
 array8 001  dfe_array8  routed      +38.2      0          +2.5 (FF)   0         0     11,319 cells, 554 hold buffers, 1,192.6 um2
 ==========  ==========  ==========  =========  =========  ==========  ========  ====  ============================================
+
+Release 1.3's run (runs/release_1_3_signoff.rst) rebuilt lane 007, array 006 and array8 001
+from commit ff0c577 into the same netlists, DEFs and GDS records, so it has no row of its own.

@@ -20,21 +20,21 @@ the same run, with the 16 tiles in a column above the strip, and the last one th
 top (array8 run 001). The pictures are drawn from the routed layouts by `make lane-picture`,
 `make array-picture` and `make array8-picture`.
 
-**Status: the 16-lane array is signed off (release 1.2); the 8-lane part is not.** One
-`make signoff` from a fresh clone of commit 912958e, with build/ empty, 6 threads and the
-locked limits beside it, gave `SIGNOFF PASS dfe_lane` and `SIGNOFF PASS dfe_array`, and every
-project script passed (`checks: 9 passed, 0 failed`). Its record is
-[runs/release_1_2_signoff.rst](runs/release_1_2_signoff.rst). The RTL is frozen at commit
+**Status: the 16-lane array is signed off (release 1.2, and again in release 1.3's run); the
+8-lane part is not.** Release 1.3's run, one `make signoff` from a fresh clone of commit
+ff0c577 with build/ empty, 6 threads and the locked limits beside it, then `make handoff` on
+the same layouts, gave `SIGNOFF PASS dfe_lane`, `SIGNOFF PASS dfe_array` and
+`SIGNOFF OPEN dfe_array8 (not signed off): 26 passed; open: bench, coverage, mutants,
+gatesim`. Every project script passed at every level (`checks: 9 passed, 0 failed` at each
+top) and the hand-off read back 72 of 72 slacks within 1 ps of sign-off. Its record is
+[runs/release_1_3_signoff.rst](runs/release_1_3_signoff.rst). The RTL is frozen at commit
 2ae72f3 (specification, RTL freeze); the 8-lane part's top module is new and changes no frozen
 file.
 
-The 8-lane part's layout closes on the 16-lane top's scripts without a change of setting
-(array8 run 001), and every project script passes at it, but its sign-off is open
-(`SIGNOFF OPEN dfe_array8 (not signed off): 25 passed; open: bench, coverage, mutants,
-gatesim`). The array bench, which is fixed for this change, expects tiles at
-lanes 8 to 15 in five of its runs, so the part's bench, coverage, gate-level and mutant checks
-fail and stand in [signoff/pending](signoff/pending). Release 1.3, one clean run of all three
-levels with the hand-off set, has not been made. What else stays open:
+The part's four open checks come from the array bench, which is fixed for this change: five of
+its runs expect tiles at lanes 8 to 15, which the part reads as 0 as specified. They stand in
+[signoff/pending](signoff/pending). The register map script, added after the run, shows every
+address of lanes 8 to 31 reading 0 at the part's RTL. What else stays open:
 
 - Six mutant survivors that no legal input at the ports can tell apart (design review,
   Surviving mutants). The command's proof step declined to try the array's ("the design is too
@@ -42,21 +42,16 @@ levels with the hand-off set, has not been made. What else stays open:
 - The 16-lane top's static IR drop is 1.76% on VSS against its 2% share.
 - The 16-lane top keeps 2,608 hold cells on the east outputs (runs/array_006_hold_budget.rst,
   Not done).
-- No bench run reaches `SEQ_CTRL` or `ERR_COUNT` of lanes 8 to 15 at 8 lanes (design review,
-  P1).
 
-## Release 1.3 (not made)
+## Release 1.3
 
-Release 1.3 was to hand off the 16-lane array and the 8-lane part from one clean run of all
-three levels. The part's top, constraints and flow are in place: `make array8-all` builds it
-with the 16-lane top's scripts, `make checks8` runs the project's scripts at it, and `make
-signoff` and CI take it. The 16-lane top rebuilt with the constraints that serve both parts is
-identical to release 1.2's (the synthesized netlist, every stage's DEF and the final netlist,
-byte for byte; [runs/array8_001_first_layout.rst](runs/array8_001_first_layout.rst)), and the
-tile is not changed. `make handoff` now builds and reads back the sets of all three levels;
-on the working layouts it passed (`PASS handoff: 72 slacks within 1 ps of sign-off`). The clean
-run, and with it the release's hand-off set and the comparison of its GDS with release 1.2's,
-were not made.
+Release 1.3 hands off the 16-lane array and the 8-lane part from one clean run of all three
+levels at commit ff0c577, and it is not signed off, because the part's verdict is OPEN. The
+run rebuilt the tile and the 16-lane top identical to release 1.2's (every netlist, DEF and
+timing view byte for byte, and the same GDS records apart from their time stamps), so release
+1.2 stays the released 16-lane design and is the one in this hand-off set. The part is built
+by `make array8-all` with the 16-lane top's scripts, `make checks8` runs the project's scripts
+at it, and `make signoff`, `make handoff` and CI take it.
 
 ## Release 1.2
 
@@ -87,8 +82,9 @@ the hand-off scripts, not the design or its flow.
 
 ### 16-lane array
 
-All figures come from the release 1.2 sign-off run (one `make signoff` from a fresh clone of
-commit 912958e: lane run 007, array run 006) and the project scripts of that run.
+All figures come from release 1.3's sign-off run (commit ff0c577), which rebuilt lane run 007
+and array run 006 of release 1.2 exactly, from the project scripts of that run and from the hold
+accounting (`make hold-budget`) on its layouts.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -107,19 +103,19 @@ commit 912958e: lane run 007, array run 006) and the project scripts of that run
 | SLVT share | at most 32% of cells | 0% in the tile, 0.28% in the top (the trunk) | SLVT share script |
 | layers | tile M1 to M6; top M1 to M7, M8 and M9 for power | tile signals on M2 to M6; top signals on M2 to M7 | sign-off routing check |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.57% (VDD), top 1.76% (VSS), sum 2.07% (VDD) | sign-off, IR-drop sum script |
-| project scripts | all pass | 9 of 9 pass | `make checks` |
+| project scripts | all pass | 9 of 9 pass; the register map script, added after the run, passes too | `make checks` |
 | power | | tile 18.90 mW, array 311.9 mW on the workload | sign-off |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; 100% line and branch coverage, mutants 30 of 30 and 18 of 20 | sign-off |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass; 99.4% lines and 98.2% branches, mutants 27 of 30 and 19 of 20 | sign-off |
 
 ### 8-lane part
 
-These figures come from array8 run 001 (commit 77ac607, against lane run 007's tile), its
-sign-off runs and `make checks8` on that layout. They are no release run's.
+These figures come from release 1.3's sign-off run (commit ff0c577), which rebuilt array8 run
+001 exactly, from `make checks8` in that run and from the hold accounting on its layouts.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, `levels` 1 of 1 | SIGNOFF OPEN: 25 checks pass; bench, coverage, mutants and gate-level simulation open (fixed bench); `levels` 1 of 1 | sign-off |
+| sign-off | SIGNOFF PASS, `levels` 1 of 1 | SIGNOFF OPEN: 26 checks pass; bench, coverage, mutants and gate-level simulation open (fixed bench); `levels` 1 of 1 | sign-off |
 | throughput | 400 symbols per cycle | 400 (workload run) | sign-off bench check |
 | latency | at most 12 cycles, fixed | 6 cycles for every block | sign-off bench check |
 | core clock | 941 ps at SS, hold also at FF | setup +38.2 ps at SS, hold +2.5 ps at FF, tiles by their views | sign-off |
@@ -134,9 +130,11 @@ sign-off runs and `make checks8` on that layout. They are no release run's.
 | cells | about 5,500 of the top's own (limit 11,000) | 3,279 after synthesis, 11,319 routed | sign-off, flow reports |
 | hold buffers | | 554 in the top (497 east outputs, 57 scan), 5,802 with the tiles | hold accounting |
 | power | | 156.2 mW on the workload at TT | sign-off |
-| west-input hold on the shorter trunk | within the tile's 34 ps | flat timing asks 7.6 to 11.1 ps by lane | hold accounting |
+| west-input hold on the shorter trunk | within the tile's 34 ps | no west input padded at the top; flat timing keeps at least 29.3 ps of hold on each of 3,208 west paths at FF | hold accounting |
 
 The runs are in [runs/runs.rst](runs/runs.rst), with a record of each that decided something:
+release 1.3's in [runs/release_1_3_signoff.rst](runs/release_1_3_signoff.rst), the 8-lane
+part's first layout in [runs/array8_001_first_layout.rst](runs/array8_001_first_layout.rst),
 the hold budget in [runs/array_006_hold_budget.rst](runs/array_006_hold_budget.rst), release
 1.1's in [runs/release_1_1_signoff.rst](runs/release_1_1_signoff.rst), the one
 extraction, the strip's clock arm and the west hold allowance in
@@ -164,9 +162,9 @@ wanted; every result is rebuilt from committed files.
 | `make signoff` | every level from the committed files to GDS, the ECO stage included, the sign-off command on each level, then `make checks` and `make checks8` |
 | `make handoff` | the set for chip integration in `build/handoff/` (views, layouts, netlists, parasitics and resolved constraints of the tile and both tops, with a manifest), read back against sign-off's slacks (`make handoff-check-selftest` shows the check refusing bad constraints) |
 | `make ci` | the CI steps: lock, design, bench, coverage and mutants of every level, the array bench on the 8-lane top in the simulator, the tile's flow with its checks and equivalence, both tops through placement, early sign-off of every level |
-| `signoff run signoff/dfe_lane.toml` | the tile's whole sign-off run (9 minutes at 6 jobs in release 1.1's run) |
-| `signoff run signoff/dfe_array.toml` | the top's whole sign-off run (53 minutes at 6 jobs in release 1.1's run, most of it DRC) |
-| `signoff run signoff/dfe_array8.toml` | the 8-lane part's whole sign-off run (31 minutes at 6 jobs in array8 run 001's first run) |
+| `signoff run signoff/dfe_lane.toml` | the tile's whole sign-off run (11 minutes at 6 jobs in release 1.3's run) |
+| `signoff run signoff/dfe_array.toml` | the top's whole sign-off run (57 minutes at 6 jobs in release 1.3's run, most of it DRC) |
+| `signoff run signoff/dfe_array8.toml` | the 8-lane part's whole sign-off run (29 minutes at 6 jobs in release 1.3's run) |
 
 The test command is `bash .ci/run`, which installs what it needs and runs `make ci` (about 17
 minutes in a clean clone of commit f693bef with an empty HOME on 15 cores, beside a sign-off
