@@ -166,9 +166,9 @@ wanted; every result is rebuilt from committed files.
 | `signoff run signoff/dfe_array.toml` | the top's whole sign-off run (57 minutes at 6 jobs in release 1.3's run, most of it DRC) |
 | `signoff run signoff/dfe_array8.toml` | the 8-lane part's whole sign-off run (29 minutes at 6 jobs in release 1.3's run) |
 
-The test command is `bash .ci/run`, which installs what it needs and runs `make ci` (about 17
-minutes in a clean clone of commit f693bef with an empty HOME on 15 cores, beside a sign-off
-run, `ci: 12 passed, 0 failed`). The function steps run
+The test command is `bash .ci/run`, which installs what it needs and runs `make ci` (16
+minutes in a clean clone of commit da677ef with an empty HOME on 15 cores, `ci: 13 passed, 0
+failed`). The function steps run
 beside the flow steps, at thread and job counts that fit the machine together.
 
 The sign-off command checks everything except what the project's own scripts cover. Where an
