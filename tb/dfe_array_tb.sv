@@ -592,6 +592,25 @@ module dfe_array_tb;
     request_is_write = write;
   endtask
 
+  // one line per host access, printed as it ends, with the fields that the port took
+  task automatic trace_access(input logic [15:0] address, input logic [31:0] rdata, input string note = "");
+`ifdef DFE_ARRAY_TB_TRACE
+    if (reg_write)
+      $display("TRACE write 0x%04h 0x%08h%s -> 0x%08h", address, reg_wdata, note, rdata);
+    else
+      $display("TRACE read 0x%04h%s -> 0x%08h", address, note, rdata);
+`endif
+  endtask
+
+  task automatic trace_dropped();
+`ifdef DFE_ARRAY_TB_TRACE
+    if (reg_write)
+      $display("TRACE write 0x%04h 0x%08h dropped", reg_addr, reg_wdata);
+    else
+      $display("TRACE read 0x%04h dropped", reg_addr);
+`endif
+  endtask
+
   task automatic finish_request(output logic [31:0] rdata);
     int waited;
     waited = 0;
@@ -602,6 +621,7 @@ module dfe_array_tb;
         fail($sformatf("no reg_ack within %0d reg_clk cycles for 0x%04h", ACK_TIMEOUT, reg_addr));
     end
     rdata = reg_rdata;
+    trace_access(reg_addr, rdata);
     reg_req = 1'b0;
     scramble_request();
     wait_ack_low();
@@ -1433,6 +1453,7 @@ module dfe_array_tb;
         wait_ack();
         seen_ps = ack_rise_ps;
         rdata = reg_rdata;
+        trace_access(reg_addr, rdata);
         repeat (hold) @(negedge reg_clk);
         reg_req = 1'b0;
         scramble_request();
@@ -1461,6 +1482,7 @@ module dfe_array_tb;
         -> transfer_raised;
         wait_ack();
         rdata = reg_rdata;
+        trace_access(address, rdata, $sformatf(" moved to 0x%04h", moved));
         reg_req = 1'b0;
         scramble_request();
         wait_ack_low();
@@ -1558,6 +1580,7 @@ module dfe_array_tb;
       if (n > offset + REG_RESET_MIN + ACK_TIMEOUT)
         fail($sformatf("no reg_ack after a register port reset at offset %0d", offset));
       if (reg_req && reg_ack === 1'b1) begin
+        trace_access(reg_addr, reg_rdata);
         if (follow_raised) begin
           follow = reg_rdata;
           follow_done = 1'b1;
@@ -1572,6 +1595,7 @@ module dfe_array_tb;
         reg_rst_n = 1'b0;
         reg_reset_window = 1'b1;
         if (reg_req && !keep) begin
+          trace_dropped();
           reg_req = 1'b0;
           scramble_request();
         end
