@@ -380,7 +380,7 @@ module dfe_array_tb;
       report_cycle[model.chain_rpt_lane[0]] = cycle;
     state = 2'(model.core_state);
     if (model_port_state == 2'd1 && state == 2'd2 && model.core_write && model.core_addr[15:4] == ERR_COUNT[15:4])
-      clear_cycle[model.core_addr[3:0]] = cycle - 1;
+      clear_cycle[int'(model.core_addr[3:0]) % LANES] = cycle - 1;
     model_port_state = state;
   endtask
 
@@ -528,6 +528,9 @@ module dfe_array_tb;
   longint core_fall_ps = 0;
   longint core_rise_ps = 0;
   longint ack_rise_ps = -1;
+  int request_cycles = 0;
+  logic [15:0] request_addr = '0;
+  logic request_write = 1'b0;
 
   always @(posedge reg_clk) begin
     #0.001;
@@ -538,9 +541,24 @@ module dfe_array_tb;
     longint now;
     now = now_ps();
     reg_reset_cycles = reg_rst_n ? 0 : reg_reset_cycles + 1;
+    request_cycles = reg_req ? request_cycles + 1 : 0;
+    if (request_cycles == 1) begin
+      request_addr = reg_addr;
+      request_write = reg_write;
+    end
     if (!reg_check_on) begin
       ack_before = reg_ack === 1'b1;
       return;
+    end
+
+    if (reg_ack === 1'b1 && !ack_before && without_tile(request_addr)) begin
+      if (request_cycles > slowest_ack_cycles())
+        fail($sformatf("%s of %s, which has no tile, was acknowledged after %0d reg_clk cycles, limit %0d",
+                       request_write ? "write" : "read", register_name(request_addr), request_cycles,
+                       slowest_ack_cycles()));
+      if (reg_rdata !== 32'd0)
+        fail($sformatf("%s of %s, which has no tile, returned %h", request_write ? "write" : "read",
+                       register_name(request_addr), reg_rdata));
     end
 
     if ($isunknown({reg_ack, reg_rdata}))
@@ -628,6 +646,62 @@ module dfe_array_tb;
     accesses++;
   endtask
 
+  // lanes without a tile
+
+  function automatic bit without_tile(logic [15:0] address);
+    if (address[15:13] == 3'b100)
+      return int'(address[12:8]) >= LANES;
+    if (address[15:4] == SEQ_CTRL[15:4] || address[15:4] == ERR_COUNT[15:4])
+      return int'(address[3:0]) >= LANES;
+    return 1'b0;
+  endfunction
+
+  // The slowest access that the port completes goes to lane LANES - 1: 3 clk cycles for the xreq
+  // synchronizer, 1 to copy the hold registers and 4 + 2 (LANES - 1) from the grant to the
+  // completion, between the cycle of acceptance and the two xdone stages and reg_ack's register
+  // (10 reg_clk cycles at 8 lanes, 13 at 16). An access to a lane without a tile completes in its
+  // grant cycle and may take no longer.
+  function automatic int slowest_ack_cycles();
+    return 1 + ((8 + 2 * (LANES - 1)) * clk_period_ps + reg_period_ps - 1) / reg_period_ps + 3;
+  endfunction
+
+  // the same register LANES lanes or slots lower, where a decode of too few lane bits would land
+  function automatic logic [15:0] lane_below(logic [15:0] address);
+    if (address[15:13] == 3'b100)
+      return {address[15:13], 5'(int'(address[12:8]) % LANES), address[7:0]};
+    return {address[15:4], 4'(int'(address[3:0]) % LANES)};
+  endfunction
+
+  // The write must leave its own address at 0 and the register below it as the model has it.
+  task automatic write_without_tile(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    host_write(address, data);
+    host_expect(address, 32'd0);
+    host_read(lane_below(address), rdata);
+  endtask
+
+  // accesses that the 16-lane top sends to a tile
+  task automatic lane_write(input logic [15:0] address, input logic [31:0] data);
+    if (without_tile(address))
+      write_without_tile(address, data);
+    else
+      host_write(address, data);
+  endtask
+
+  task automatic lane_expect(input logic [15:0] address, input logic [31:0] expected);
+    host_expect(address, without_tile(address) ? 32'd0 : expected);
+  endtask
+
+  // a slot without a tile reads off for as long as a sequencer would take to reach track
+  task automatic poll_without_tile(input logic [15:0] address, input int cycles);
+    logic [31:0] data;
+    longint start;
+    start = cycle;
+    do
+      host_read(address, data);
+    while (cycle - start <= cycles);
+  endtask
+
   task automatic wait_ack_low();
     int waited;
     waited = 0;
@@ -704,6 +778,10 @@ module dfe_array_tb;
   // table writes, tracked for the slicer
   task automatic write_table(int lane, int entry, logic [15:0] value);
     logic was_on;
+    if (lane >= LANES) begin
+      write_without_tile(lane_reg(lane, ACC + 8'(entry)), {16'($urandom), value});
+      return;
+    end
     was_on = static_check[lane];
     static_check[lane] = 1'b0;
     host_write(lane_reg(lane, ACC + 8'(entry)), {16'($urandom), value});
@@ -712,6 +790,10 @@ module dfe_array_tb;
     repeat (2) @(core_tick);
     static_check[lane] = was_on;
   endtask
+
+  function automatic logic [31:0] acc_expected(int lane, int entry);
+    return lane < LANES ? {16'd0, table_acc[lane][entry]} : 32'd0;
+  endfunction
 
   task automatic reset_tables();
     for (int k = 0; k < LANES; k++)
@@ -807,10 +889,9 @@ module dfe_array_tb;
     window = 256;
     set_traffic_all(TRAFFIC_CHANNEL, 90);
 
-    // margin events on some lanes. With 8 lanes, lanes 9 and 13 have no tile and their
-    // accesses are answered by the top.
+    // margin events on some lanes
     host_write(lane_reg(0, ERR_LIMIT), 32'd6);
-    host_write(lane_reg(9, ERR_LIMIT), 32'd10);
+    lane_write(lane_reg(9, ERR_LIMIT), 32'd10);
     host_write(lane_reg(LANES - 1, ERR_LIMIT), 32'd4);
 
     // acquire, then track
@@ -859,6 +940,8 @@ module dfe_array_tb;
       if ((k == 0 || k == 9 || k == LANES - 1) && data == 0)
         fail($sformatf("ERR_COUNT[%0d] counted no margin events with a limit below the noise", k));
     end
+    if (LANES <= 9)
+      host_expect(ERR_COUNT + 16'd9, 32'd0);
     host_read(lane_reg(4, STATUS), data);
     host_read(lane_reg(LANES - 1, STATUS), data);
 
@@ -866,7 +949,7 @@ module dfe_array_tb;
     symbol_check = '0;
     host_write(lane_reg(2, ACC + 8'd5), 32'h0000_2345);
     host_read(lane_reg(2, ACC + 8'd5), data);
-    host_write(lane_reg(13, ACC + 8'd10), 32'h0000_1F00);
+    lane_write(lane_reg(13, ACC + 8'd10), 32'h0000_1F00);
     host_read(lane_reg(13, ACC + 8'd10), data);
     for (int k = 0; k < LANES; k += 5)
       host_write(SEQ_CTRL + 16'(k), 32'(SEQ_FREEZE));
@@ -957,9 +1040,9 @@ module dfe_array_tb;
     check_unmapped(lane_reg(31, ACC + 8'd15));
     host_expect(lane_reg(0, ERR_LIMIT), ERR_LIMIT_RESET);
     host_expect(lane_reg(1, ADAPT_CTRL), 32'd0);
-    host_expect(lane_reg(8, ERR_LIMIT), ERR_LIMIT_RESET);
-    host_expect(lane_reg(15, ERR_LIMIT), ERR_LIMIT_RESET);
-    host_read(lane_reg(15, ACC + 8'd15), data);
+    lane_expect(lane_reg(8, ERR_LIMIT), ERR_LIMIT_RESET);
+    host_expect(lane_reg(LANES - 1, ERR_LIMIT), ERR_LIMIT_RESET);
+    host_read(lane_reg(LANES - 1, ACC + 8'd15), data);
   endtask
 
   // write, then expect 0
@@ -978,11 +1061,11 @@ module dfe_array_tb;
     // reset values
     for (int j = 0; j < 16; j++)
       host_expect(lane_reg(0, ACC + 8'(j)), acc_reset(j));
-    lanes = '{1, 6, 11, 15};
+    lanes = '{1, 6, 11, LANES - 1};
     foreach (lanes[i]) begin
-      host_expect(lane_reg(lanes[i], ADAPT_CTRL), 32'd0);
-      host_expect(lane_reg(lanes[i], ERR_LIMIT), ERR_LIMIT_RESET);
-      host_expect(lane_reg(lanes[i], ACC + 8'(lanes[i])), acc_reset(lanes[i]));
+      lane_expect(lane_reg(lanes[i], ADAPT_CTRL), 32'd0);
+      lane_expect(lane_reg(lanes[i], ERR_LIMIT), ERR_LIMIT_RESET);
+      lane_expect(lane_reg(lanes[i], ACC + 8'(lanes[i])), acc_reset(lanes[i]));
     end
 
     // fields of lane 0
@@ -990,21 +1073,21 @@ module dfe_array_tb;
 
     // tile addressing
     foreach (lanes[i]) begin
-      host_write(lane_reg(lanes[i], ERR_LIMIT), 32'(8'hA0 + 8'(lanes[i])));
+      lane_write(lane_reg(lanes[i], ERR_LIMIT), 32'(8'hA0 + 8'(lanes[i])));
       write_table(lanes[i], 3, 16'h1100 + 16'(lanes[i]));
     end
     host_expect(lane_reg(0, ERR_LIMIT), ERR_LIMIT_RESET);
     foreach (lanes[i]) begin
-      host_expect(lane_reg(lanes[i], ERR_LIMIT), 32'(8'hA0 + 8'(lanes[i])));
-      host_expect(lane_reg(lanes[i], ACC + 8'd3), 32'h1100 + 32'(lanes[i]));
-      host_write(lane_reg(lanes[i], ERR_LIMIT), ERR_LIMIT_RESET);
+      lane_expect(lane_reg(lanes[i], ERR_LIMIT), 32'(8'hA0 + 8'(lanes[i])));
+      lane_expect(lane_reg(lanes[i], ACC + 8'd3), 32'h1100 + 32'(lanes[i]));
+      lane_write(lane_reg(lanes[i], ERR_LIMIT), ERR_LIMIT_RESET);
     end
-    host_write(lane_reg(15, STATUS), 32'hFFFF_FFFF);
-    host_read(lane_reg(15, STATUS), data);
+    host_write(lane_reg(LANES - 1, STATUS), 32'hFFFF_FFFF);
+    host_read(lane_reg(LANES - 1, STATUS), data);
     if ((data & 32'hFC00_FFFC) != 0)
-      fail($sformatf("lane 15 STATUS has unlisted bits set: %h", data));
-    check_unmapped(lane_reg(15, 8'h03));
-    check_unmapped(lane_reg(15, 8'h21));
+      fail($sformatf("lane %0d STATUS has unlisted bits set: %h", LANES - 1, data));
+    check_unmapped(lane_reg(LANES - 1, 8'h03));
+    check_unmapped(lane_reg(LANES - 1, 8'h21));
 
     // random tables, unordered thresholds
     foreach (lanes[i]) begin
@@ -1018,7 +1101,7 @@ module dfe_array_tb;
       end
       if (lanes[i] == 11)
         for (int j = 0; j < 16; j++)
-          host_expect(lane_reg(11, ACC + 8'(j)), {16'd0, table_acc[11][j]});
+          host_expect(lane_reg(11, ACC + 8'(j)), acc_expected(11, j));
     end
     wait_cycles(200);
   endtask
@@ -1076,6 +1159,7 @@ module dfe_array_tb;
   task automatic run_adaptation();
     logic [31:0] data;
     logic [31:0] state;
+    int lane;
     set_traffic_all(TRAFFIC_RANDOM, 80);
 
     // saturation and zero error
@@ -1109,16 +1193,18 @@ module dfe_array_tb;
     if (data >= 32'h6000 || data < 32'h5800)
       fail($sformatf("lane 6 ACC[15] is %h: a negative error must lower the entry", data));
 
-    // every step value
-    for (int k = 8; k < LANES; k++) begin
-      set_traffic(k, k % 2 == 0 ? TRAFFIC_RANDOM : TRAFFIC_CHANNEL, 100);
-      host_write(lane_reg(k, ADAPT_CTRL), adapt_value(1'b1, k - 8));
+    // every step value, on lanes 8 to 14 and the last lane
+    for (int k = 8; k < 16; k++) begin
+      lane = k == 15 ? LANES - 1 : k;
+      if (lane < LANES)
+        set_traffic(lane, k % 2 == 0 ? TRAFFIC_RANDOM : TRAFFIC_CHANNEL, 100);
+      lane_write(lane_reg(lane, ADAPT_CTRL), adapt_value(1'b1, k - 8));
     end
     wait_cycles(40);
-    for (int k = 8; k < LANES; k++)
-      host_write(lane_reg(k, ADAPT_CTRL), 32'd0);
-    for (int k = 8; k < LANES; k++)
-      host_read(lane_reg(k, ACC + 8'(3 * k % 16)), data);
+    for (int k = 8; k < 16; k++)
+      lane_write(lane_reg(k == 15 ? LANES - 1 : k, ADAPT_CTRL), 32'd0);
+    for (int k = 8; k < 16; k++)
+      host_read(lane_reg(k == 15 ? LANES - 1 : k, ACC + 8'(3 * k % 16)), data);
 
     // error limits at both ends
     host_write(lane_reg(0, ERR_LIMIT), 32'd0);
@@ -1173,14 +1259,14 @@ module dfe_array_tb;
     logic [31:0] previous;
     set_traffic_all(TRAFFIC_RANDOM, 100);
     host_write(lane_reg(0, ERR_LIMIT), 32'd0);
-    host_write(lane_reg(15, ERR_LIMIT), 32'd0);
-    host_write(lane_reg(8, ERR_LIMIT), 32'd5);
+    host_write(lane_reg(LANES - 1, ERR_LIMIT), 32'd0);
+    lane_write(lane_reg(8, ERR_LIMIT), 32'd5);
 
     // clears in every frame cycle
     frame_sweep(1'b1);
 
     // clears meeting a report
-    clear_meets_report(15);
+    clear_meets_report(LANES - 1);
     clear_meets_report(8);
 
     // lane requests in every frame cycle
@@ -1193,12 +1279,12 @@ module dfe_array_tb;
     // no valid blocks, no events
     quiet_all();
     wait_cycles(3 * FRAME);
-    host_read(ERR_COUNT + 16'd15, previous);
+    host_read(ERR_COUNT + 16'(LANES - 1), previous);
     wait_cycles(2 * FRAME);
-    host_expect(ERR_COUNT + 16'd15, previous);
-    host_read(lane_reg(15, STATUS), data);
+    host_expect(ERR_COUNT + 16'(LANES - 1), previous);
+    host_read(lane_reg(LANES - 1, STATUS), data);
     if (data[25:16] != 0)
-      fail($sformatf("lane 15 reports %0d margin events without a valid block", data[25:16]));
+      fail($sformatf("lane %0d reports %0d margin events without a valid block", LANES - 1, data[25:16]));
   endtask
 
   // frame phase of the first clk edge that can sample a request raised now, which differs
@@ -1255,18 +1341,21 @@ module dfe_array_tb;
     end
   endtask
 
-  // the first clear shows its offset from the report, and the second is moved by it
+  // The first clear shows its offset from the report, and the second is moved by it. A slot
+  // without a tile is cleared in the cycle of the report of the lane LANES below it.
   task automatic clear_meets_report(int lane);
     logic [31:0] data;
+    int reporter;
     int phase;
     int offset;
     bit met;
+    reporter = lane % LANES;
     phase = 0;
     met = 1'b0;
     for (int trial = 0; trial < 6 && !met; trial++) begin
       raise_in_phase(phase, 1'b1, ERR_COUNT + 16'(lane), $urandom);
       finish_request(data);
-      offset = int'(clear_cycle[lane] - report_cycle[lane]);
+      offset = int'(clear_cycle[reporter] - report_cycle[reporter]);
       if (offset > FRAME / 2)
         offset -= FRAME;
       met = offset == 0;
@@ -1276,7 +1365,9 @@ module dfe_array_tb;
       phase = ((phase - offset) % FRAME + FRAME) % FRAME;
     end
     if (!met)
-      fail($sformatf("no clear of ERR_COUNT[%0d] met a report of lane %0d", lane, lane));
+      fail($sformatf("no clear of ERR_COUNT[%0d] met a report of lane %0d", lane, reporter));
+    if (lane >= LANES)
+      host_read(ERR_COUNT + 16'(reporter), data);
   endtask
 
   // poll SEQ_CTRL, return elapsed cycles
@@ -1329,20 +1420,23 @@ module dfe_array_tb;
     host_write(SEQ_CFG, seq_cfg(16'hFFFF, 6, 2));
     lanes = '{2, 7, 13};
     foreach (lanes[i])
-      host_write(SEQ_CTRL + 16'(lanes[i]), 32'(i + 1));
+      lane_write(SEQ_CTRL + 16'(lanes[i]), 32'(i + 1));
     foreach (lanes[i])
-      host_expect(lane_reg(lanes[i], ADAPT_CTRL), adapt_value(i != 2, i == 0 ? 2 : 6));
+      lane_expect(lane_reg(lanes[i], ADAPT_CTRL), adapt_value(i != 2, i == 0 ? 2 : 6));
     foreach (lanes[i])
-      host_write(SEQ_CTRL + 16'(lanes[i]), 32'(SEQ_OFF));
+      lane_write(SEQ_CTRL + 16'(lanes[i]), 32'(SEQ_OFF));
 
     // steps taken at send time
     host_write(SEQ_CFG, seq_cfg(150, 7, 2));
-    host_write(SEQ_CTRL + 16'd12, 32'(SEQ_ACQUIRE));
+    lane_write(SEQ_CTRL + 16'd12, 32'(SEQ_ACQUIRE));
     host_write(SEQ_CFG, seq_cfg(150, 1, 4));
-    host_expect(lane_reg(12, ADAPT_CTRL), adapt_value(1'b1, 2));
-    wait_state(12, SEQ_TRACK, elapsed);
-    host_expect(lane_reg(12, ADAPT_CTRL), adapt_value(1'b1, 1));
-    host_write(SEQ_CTRL + 16'd12, 32'(SEQ_OFF));
+    lane_expect(lane_reg(12, ADAPT_CTRL), adapt_value(1'b1, 2));
+    if (without_tile(SEQ_CTRL + 16'd12))
+      poll_without_tile(SEQ_CTRL + 16'd12, 150 + 8);
+    else
+      wait_state(12, SEQ_TRACK, elapsed);
+    lane_expect(lane_reg(12, ADAPT_CTRL), adapt_value(1'b1, 1));
+    lane_write(SEQ_CTRL + 16'd12, 32'(SEQ_OFF));
 
     // acquisition length
     host_write(SEQ_CFG, seq_cfg(40, 2, 6));
@@ -1358,10 +1452,10 @@ module dfe_array_tb;
     // track during the acquire write
     for (int length = 0; length < 5; length += 2) begin
       host_write(SEQ_CFG, seq_cfg(length, 5, 1));
-      host_write(SEQ_CTRL + 16'd15, 32'(SEQ_ACQUIRE));
-      host_expect(SEQ_CTRL + 16'd15, 32'(SEQ_TRACK));
-      host_expect(lane_reg(15, ADAPT_CTRL), adapt_value(1'b1, 5));
-      host_write(SEQ_CTRL + 16'd15, 32'(SEQ_OFF));
+      host_write(SEQ_CTRL + 16'(LANES - 1), 32'(SEQ_ACQUIRE));
+      host_expect(SEQ_CTRL + 16'(LANES - 1), 32'(SEQ_TRACK));
+      host_expect(lane_reg(LANES - 1, ADAPT_CTRL), adapt_value(1'b1, 5));
+      host_write(SEQ_CTRL + 16'(LANES - 1), 32'(SEQ_OFF));
     end
 
     sequencer_meets_host();
@@ -1401,16 +1495,16 @@ module dfe_array_tb;
     host_write(SEQ_CTRL + 16'd1, 32'(SEQ_OFF));
   endtask
 
-  // lane 2's track write becomes pending while lane 15's waits behind a host read, and the
+  // lane 2's track write becomes pending while the last lane's waits behind a host read, and the
   // host turns sequencer 2 off in that window. the host's own ADAPT_CTRL write must then stand.
   task automatic sequencer_turned_off_while_queued();
     logic [31:0] data;
     host_write(SEQ_CFG, seq_cfg(150, 2, 6));
     for (int delay = 48; delay <= 64; delay += 4) begin
-      host_write(SEQ_CTRL + 16'd15, 32'(SEQ_ACQUIRE));
+      host_write(SEQ_CTRL + 16'(LANES - 1), 32'(SEQ_ACQUIRE));
       host_write(SEQ_CTRL + 16'd2, 32'(SEQ_ACQUIRE));
       wait_cycles(delay);
-      host_read(lane_reg(15, STATUS), data);
+      host_read(lane_reg(LANES - 1, STATUS), data);
       host_write(SEQ_CTRL + 16'd2, 32'(SEQ_OFF));
       host_write(lane_reg(2, ADAPT_CTRL), adapt_value(1'b1, 5));
       host_expect(lane_reg(2, ADAPT_CTRL), adapt_value(1'b1, 5));
@@ -1418,7 +1512,7 @@ module dfe_array_tb;
       host_expect(lane_reg(2, ADAPT_CTRL), adapt_value(1'b1, 5));
       host_expect(SEQ_CTRL + 16'd2, 32'(SEQ_OFF));
       host_read(lane_reg(2, ACC + 8'd6), data);
-      host_write(SEQ_CTRL + 16'd15, 32'(SEQ_OFF));
+      host_write(SEQ_CTRL + 16'(LANES - 1), 32'(SEQ_OFF));
       host_write(lane_reg(2, ADAPT_CTRL), 32'd0);
     end
     if (pending_cleared[2] == 0)
@@ -1625,13 +1719,13 @@ module dfe_array_tb;
     bit kept;
     int lanes [2];
     set_traffic_all(TRAFFIC_RANDOM, 70);
-    lanes = '{4, 15};
+    lanes = '{4, LANES - 1};
     old = ERR_LIMIT_RESET;
     foreach (lanes[i])
       for (int keep = 0; keep < 2; keep++)
         for (int offset = 0; offset < (lanes[i] == 4 ? 16 : 6); offset++) begin
           value = 32'(8'h60 + 8'(offset) + 8'(32 * keep) + 8'(64 * i));
-          if (lanes[i] == 15 && offset == 0)
+          if (lanes[i] == LANES - 1 && offset == 0)
             old = ERR_LIMIT_RESET;
           reg_reset_in_transfer(lane_reg(lanes[i], ERR_LIMIT), value, offset, keep[0], follow, acked, kept);
           if ((acked || kept) && follow != value)
@@ -1654,11 +1748,11 @@ module dfe_array_tb;
       acquisition_length = $urandom_range(300, 20);
     host_write(SEQ_CFG, {16'(acquisition_length), 9'd0, 3'($urandom), 1'b0, 3'($urandom)});
     repeat (3)
-      host_write(SEQ_CTRL + 16'($urandom_range(15)), 32'($urandom_range(3, 1)));
+      host_write(SEQ_CTRL + 16'($urandom_range(LANES - 1)), 32'($urandom_range(3, 1)));
     repeat (2)
-      host_write(lane_reg($urandom_range(15), ERR_LIMIT), $urandom);
+      host_write(lane_reg($urandom_range(LANES - 1), ERR_LIMIT), $urandom);
     repeat (2)
-      host_write(lane_reg($urandom_range(15), ACC + 8'($urandom_range(15))), $urandom);
+      host_write(lane_reg($urandom_range(LANES - 1), ACC + 8'($urandom_range(15))), $urandom);
     wait_cycles($urandom_range(150, 30));
   endtask
 
@@ -1666,11 +1760,11 @@ module dfe_array_tb;
     logic [31:0] data;
     host_expect(SEQ_CFG, SEQ_CFG_RESET);
     host_expect(SEQ_CTRL + 16'd0, 32'(SEQ_OFF));
-    host_expect(SEQ_CTRL + 16'd15, 32'(SEQ_OFF));
+    host_expect(SEQ_CTRL + 16'(LANES - 1), 32'(SEQ_OFF));
     host_expect(lane_reg(0, ADAPT_CTRL), 32'd0);
-    host_expect(lane_reg(15, ERR_LIMIT), ERR_LIMIT_RESET);
+    host_expect(lane_reg(LANES - 1, ERR_LIMIT), ERR_LIMIT_RESET);
     for (int j = 0; j < 16; j += whole_table ? 1 : 5)
-      host_expect(lane_reg(15, ACC + 8'(j)), acc_reset(j));
+      host_expect(lane_reg(LANES - 1, ACC + 8'(j)), acc_reset(j));
     host_read(ERR_COUNT + 16'd3, data);
   endtask
 
