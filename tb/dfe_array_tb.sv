@@ -349,6 +349,7 @@ module dfe_array_tb;
   int pending_cleared [LANES];
   longint report_cycle [LANES];
   longint clear_cycle [LANES];
+  longint host_pending_cycle = 0;
   logic [1:0] model_port_state = 2'd0;
 
   initial
@@ -381,6 +382,8 @@ module dfe_array_tb;
     state = 2'(model.core_state);
     if (model_port_state == 2'd1 && state == 2'd2 && model.core_write && model.core_addr[15:4] == ERR_COUNT[15:4])
       clear_cycle[int'(model.core_addr[3:0]) % LANES] = cycle - 1;
+    if (model_port_state == 2'd0 && state == 2'd1)
+      host_pending_cycle = cycle;
     model_port_state = state;
   endtask
 
@@ -1290,11 +1293,12 @@ module dfe_array_tb;
   // frame phase of the first clk edge that can sample a request raised now, which differs
   // from the phase at the chain master by a constant
   function automatic int request_phase();
-    longint sample_ps;
-    longint first_edge;
-    sample_ps = now_ps() + reg_period_ps / 2;
-    first_edge = (sample_ps - (clk_period_ps - clk_high_ps)) / clk_period_ps + 1;
-    return int'(((first_edge - frame_base) % FRAME + FRAME) % FRAME);
+    return int'(((first_edge(now_ps()) - frame_base) % FRAME + FRAME) % FRAME);
+  endfunction
+
+  // the clk edge that first samples a request raised at the given time
+  function automatic longint first_edge(longint raise_ps);
+    return (raise_ps + reg_period_ps / 2 - (clk_period_ps - clk_high_ps)) / clk_period_ps + 1;
   endfunction
 
   // raised at least three reg_clk cycles after the last request, when the port is surely
@@ -1459,7 +1463,10 @@ module dfe_array_tb;
     end
 
     sequencer_meets_host();
-    sequencer_turned_off_while_queued();
+    if (LANES < 16)
+      sequencer_turned_off_after_track();
+    else
+      sequencer_turned_off_while_queued();
   endtask
 
   // the host write of SEQ_CTRL[1] is placed in the cycle of the change to track and in the
@@ -1506,17 +1513,59 @@ module dfe_array_tb;
       wait_cycles(delay);
       host_read(lane_reg(LANES - 1, STATUS), data);
       host_write(SEQ_CTRL + 16'd2, 32'(SEQ_OFF));
-      host_write(lane_reg(2, ADAPT_CTRL), adapt_value(1'b1, 5));
-      host_expect(lane_reg(2, ADAPT_CTRL), adapt_value(1'b1, 5));
-      wait_cycles(60);
-      host_expect(lane_reg(2, ADAPT_CTRL), adapt_value(1'b1, 5));
-      host_expect(SEQ_CTRL + 16'd2, 32'(SEQ_OFF));
-      host_read(lane_reg(2, ACC + 8'd6), data);
-      host_write(SEQ_CTRL + 16'(LANES - 1), 32'(SEQ_OFF));
-      host_write(lane_reg(2, ADAPT_CTRL), 32'd0);
+      host_control_stands();
     end
     if (pending_cleared[2] == 0)
       fail("no host write of SEQ_CTRL[2] met the sequencer's own pending write");
+  endtask
+
+  // At 8 lanes the last lane's track write ends before the host can follow its read with another
+  // request, so no delay above makes the host wait behind it. The host's write of SEQ_CTRL[2] is
+  // brought to the chain master in the cycle after sequencer 2 enters track instead, when the
+  // last lane's track write has left the round robin pointing past sequencer 2. The two host
+  // requests are raised TRACK_SPAN reg_clk cycles apart, at edges whose first clk edges lie gap
+  // cycles apart, and the acquisition length is set from gap and the error of the last trial.
+  localparam int TRACK_SPAN = 36;
+
+  task automatic sequencer_turned_off_after_track();
+    logic [31:0] data;
+    longint start_ps;
+    int gap;
+    int error;
+    gap = (TRACK_SPAN * reg_period_ps + clk_period_ps / 2) / clk_period_ps;
+    error = 0;
+    for (int trial = 0; trial < 8 && pending_cleared[2] == 0; trial++) begin
+      host_write(SEQ_CFG, seq_cfg(gap + error - 2, 2, 6));
+      host_write(SEQ_CTRL + 16'(LANES - 1), 32'(SEQ_ACQUIRE));
+      repeat (3) @(negedge reg_clk);
+      do begin
+        @(negedge reg_clk);
+        start_ps = now_ps();
+      end while (first_edge(start_ps + TRACK_SPAN * reg_period_ps) - first_edge(start_ps) != gap);
+      raise_request(1'b1, SEQ_CTRL + 16'd2, 32'(SEQ_ACQUIRE));
+      finish_request(data);
+      while (now_ps() + reg_period_ps / 2 < start_ps + TRACK_SPAN * reg_period_ps)
+        @(negedge reg_clk);
+      raise_request(1'b1, SEQ_CTRL + 16'd2, 32'(SEQ_OFF));
+      finish_request(data);
+      error = int'(host_pending_cycle - state_cycle[2][SEQ_ACQUIRE] + 1) - gap;
+      host_control_stands();
+    end
+    if (pending_cleared[2] == 0)
+      fail("no host write of SEQ_CTRL[2] met the sequencer's own pending write");
+  endtask
+
+  // the host's own ADAPT_CTRL write must stand once sequencer 2 is off
+  task automatic host_control_stands();
+    logic [31:0] data;
+    host_write(lane_reg(2, ADAPT_CTRL), adapt_value(1'b1, 5));
+    host_expect(lane_reg(2, ADAPT_CTRL), adapt_value(1'b1, 5));
+    wait_cycles(60);
+    host_expect(lane_reg(2, ADAPT_CTRL), adapt_value(1'b1, 5));
+    host_expect(SEQ_CTRL + 16'd2, 32'(SEQ_OFF));
+    host_read(lane_reg(2, ACC + 8'd6), data);
+    host_write(SEQ_CTRL + 16'(LANES - 1), 32'(SEQ_OFF));
+    host_write(lane_reg(2, ADAPT_CTRL), 32'd0);
   endtask
 
   event transfer_raised;
