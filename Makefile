@@ -326,7 +326,7 @@ CI_AFTER_LANE_SETTINGS = SIGNOFF_JOBS=2 -o $(LANE_BUILD)/3_place.odb -o $(LANE_B
 SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: ci ci-lane-function ci-array-function ci-array8-function ci-lane-early ci-array-early ci-array8-early \
-    ci-array-lanes8 ci-array-lanes8-selftest ci-register-map
+    ci-array-lanes8 ci-array-lanes8-selftest ci-array-lanes8-kept-write ci-register-map
 
 # $(1) steps, $(2) settings
 ci_group = for step in $(1); do \
@@ -400,6 +400,23 @@ ci-array-lanes8-selftest:
 	    || { echo "$(LANES8_BUILD)/selftest/sim.log lacks '$$line'"; exit 1; }; done \
 	    < tests/cases/lanes8_model_sixteen/expected.txt
 	@echo "lanes8: the bench refused the model with 16 lanes"
+
+# A top whose lane 9, which has no tile at 8 lanes, keeps a write to its ERR_LIMIT has to fail
+# the bench as well.
+LANES8_KEPT = $(LANES8_BUILD)/kept_write
+
+ci-array-lanes8-kept-write:
+	@rm -rf $(LANES8_KEPT) && mkdir -p $(LANES8_KEPT)
+	@sed -f tests/cases/lanes8_kept_write/keep_lane9.sed rtl/top_chain_master.sv > $(LANES8_KEPT)/top_chain_master.sv
+	@$(call lanes8_files,$(LANES8_KEPT)/files.f,model/dfe_array_model.sv)
+	@sed -i 's|^rtl/top_chain_master.sv$$|$(LANES8_KEPT)/top_chain_master.sv|' $(LANES8_KEPT)/files.f
+	@$(call sim_run,$(LANES8_KEPT)/files.f,dfe_array_tb,$(LANES8_KEPT)/sim.log); \
+	    ! grep -q '^BENCH PASS' $(LANES8_KEPT)/sim.log
+	@grep -E '^BENCH FAIL' $(LANES8_KEPT)/sim.log
+	@while read -r line; do grep -q -F -e "$$line" $(LANES8_KEPT)/sim.log \
+	    || { echo "$(LANES8_KEPT)/sim.log lacks '$$line'"; exit 1; }; done \
+	    < tests/cases/lanes8_kept_write/expected.txt
+	@echo "lanes8: the bench refused the top that keeps a write to lane 9"
 
 # the register map of the lanes without a tile at both tops' RTL, and its refusals
 ci-register-map:
