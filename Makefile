@@ -308,16 +308,16 @@ lane-check-views-selftest: $(LANE_VIEWS)/passed
 # left it (make -o), because a second make that checked the tile's stages would hash them at
 # the same time as the flow and could break their files.
 # Thread and job counts are pinned so that the groups share 15 cores: the function steps 7, the
-# flow 6 and the early run 2. The function steps stay in one group so that the two levels'
-# mutant proofs, up to three of about 12 GB at a time, never overlap, and the whole run stayed
-# under 33 GB.
+# flow 6 and the early run 2. The 16-lane top's function step follows the flow steps, which
+# are done in about 7 minutes, so that the two tops' bench and mutant runs, the longest steps,
+# run side by side.
 # Each step runs even when an earlier one fails and writes its own log, shown whole when the
 # step ends. The last line counts the steps, and a step without a result counts as failed.
 CI_BUILD = build/ci
 CI_LOGS = $(CI_BUILD)/logs
-CI_FUNCTION_STEPS = ci-lane-function ci-array-function ci-array8-function ci-array-lanes8 ci-array-lanes8-selftest \
-    ci-register-map
-CI_FLOW_STEPS = lane-all lane-check-selftest array-place ci-array-early array8-place ci-array8-early
+CI_FUNCTION_STEPS = ci-lane-function ci-array8-function ci-array-lanes8 ci-array-lanes8-selftest \
+    ci-array-lanes8-kept-write ci-register-map
+CI_FLOW_STEPS = lane-all lane-check-selftest array-place ci-array-early array8-place ci-array8-early ci-array-function
 CI_AFTER_LANE_STEPS = ci-lane-early
 CI_STEPS = $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS) $(CI_AFTER_LANE_STEPS)
 CI_FUNCTION_SETTINGS = SIGNOFF_JOBS=7 THREADS=2
