@@ -523,11 +523,15 @@ against flat timing, insertion and
 skew, IR-drop sum, extraction,
 SLVT share
 the register map of lanes 8 to 31      ``make checks8`` (register map script), at the
-                                       part's RTL
+                                       part's RTL, and the array bench at 8 lanes
 early sign-off and the flow through    CI (``make ci``)
 global placement
 hand-off set and its read-back         ``make handoff``
 =====================================  ====================================================
+
+The array bench takes its last lane with a tile as ``LANES`` - 1. At 8 lanes every access that
+its 16-lane runs make to lanes 8 to 15 is checked as an access to a lane without a tile: it is
+acknowledged no later than an access to lane 7, returns 0, and a write is read back as 0.
 
 RTL freeze
 ----------
