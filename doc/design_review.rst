@@ -273,6 +273,25 @@ array 12 changed an output, and only once the host moved its fields during a tra
      - None can. Lane 15 receives them with ``hop`` 15, does not answer them and passes them to
        its request outputs, which the array leaves open.
 
+   * - part 2
+     - ``!xreq_sync`` dropped from the core side's idle flag
+     - None can. The flag stays high for one more ``clk`` cycle after the core side takes a
+       request. That pulse reaches the ``reg_clk`` side no earlier than the edge at which the
+       fastest transfer completes, while ``xreq`` is still high, so the port could act on it
+       only after a ``reg_rst_n`` shorter than its 4-cycle minimum.
+   * - part 3
+     - lane 2's error-slicer delay gate 1 always open (its reset term held asserted)
+     - None can, as for tile 103. The extra loads rewrite the value that the stage holds, or
+       samples that are never sliced.
+   * - part 94
+     - lane 6's threshold master gate always open
+     - None can, as for tile 91.
+
+The part's survivors come from sign-off's mutant check of ``dfe_array8`` (28 of 30 and 19 of
+20 caught, with one and two proved equivalent). Their reasons were worked out by reading the
+RTL and the interface manual. They were not simulated beside the unmutated RTL as the
+array's were.
+
 The tile's and the array's clock-gate survivors (tile 91 and 103, array 1 and 17) also differ
 with ``scan_en`` high under functional clocking. That is no functional mode, because the scan
 chains exist only in the layout, and the sign-off configuration holds ``scan_en`` at 0.
