@@ -180,7 +180,7 @@ scripts, and its measured figures went into the fixes.
      - medium
      - A write to ``SEQ_CTRL[9]`` (0x0019) at 8 lanes. The chain master's description gives only the rule that sends ``ADAPT_CTRL`` down the chain with hop 9, which no tile answers, so ``reg_ack`` would never rise. At 16 lanes every address from 0x0010 to 0x002F has a lane, so no 16-lane run can tell.
      - The specification states the rule: the chain master decodes a top register of a lane only below ``LANES``, so the access goes on no chain and completes in its grant cycle with data 0. The RTL's decode was read and does this.
-     - The register map script (``make checks8``, and CI at both tops' RTL). It writes and reads every address of lanes 8 to 31, ``SEQ_CTRL[8]`` to ``SEQ_CTRL[15]`` and ``ERR_COUNT[8]`` to ``ERR_COUNT[15]`` among them, and requires data 0 and an acknowledge within 10 ``reg_clk`` cycles. Its self-test refuses a chain master that sends these accesses down the chain (no ``reg_ack`` for lane 8) and the 16-lane top under the 8-lane map. At 8 lanes the array bench takes every access that its 16-lane runs make to lanes 8 to 15 as one to a lane without a tile: acknowledged within the slowest access to a lane with a tile (10 ``reg_clk`` cycles), data 0, and a write read back as 0. Runs ``top_registers`` (``SEQ_CTRL[8]`` to ``SEQ_CTRL[15]`` and ``ERR_COUNT[8]`` to ``ERR_COUNT[15]`` among them), ``lane_registers``, ``adaptation``, ``sequencer``, ``reset_reg`` and ``resets`` pass at 8 lanes. The bench refuses a chain master that keeps a write to lane 9's ``ERR_LIMIT`` (``make ci-array-lanes8-kept-write``).
+     - The register map script (``make checks8``, and CI at both tops' RTL). It writes and reads every address of lanes 8 to 31, ``SEQ_CTRL[8]`` to ``SEQ_CTRL[15]`` and ``ERR_COUNT[8]`` to ``ERR_COUNT[15]`` among them, and requires data 0 and an acknowledge within 10 ``reg_clk`` cycles. Its self-test refuses a chain master that sends these accesses down the chain (no ``reg_ack`` for lane 8) and the 16-lane top under the 8-lane map. At 8 lanes the array bench takes every access that its 16-lane runs make to lanes 8 to 15 as one to a lane without a tile: acknowledged within the slowest access to a lane with a tile (10 ``reg_clk`` cycles), data 0, and a write read back as 0. Six runs address lanes without a tile at 8 lanes (169 accesses in all, lanes 8 to 14, 16, 17, 24 and 31, ``SEQ_CTRL[12]``, ``SEQ_CTRL[13]``, ``ERR_COUNT[8]`` and ``ERR_COUNT[9]`` among them): ``workload``, ``top_registers``, ``lane_registers``, ``adaptation``, ``frames`` and ``sequencer``. All 12 runs pass at 8 lanes. The bench refuses a chain master that keeps a write to lane 9's ``ERR_LIMIT`` (``make ci-array-lanes8-kept-write``).
      - Fixed and tested: ``PASS register_map: dfe_array8, 496 addresses of lanes 8 to 31 read 0 after a write``.
    * - P2
      - medium
