@@ -127,7 +127,7 @@ Hand-off
 
 ``make handoff THREADS=6`` ran in the same clone after ``make signoff``::
 
-    handoff: dfe_lane was signed off (PASS) on these 6 files
+    handoff: dfe_lane was signed off (PASS) on these 2 files
     handoff: dfe_array was signed off (PASS) on these 6 files
     handoff: dfe_array8 was signed off (OPEN) on these 6 files
     # hand-off set of dfe_lane, dfe_array and dfe_array8, 37 files

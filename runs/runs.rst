@@ -20,7 +20,11 @@ array 005   dfe_array   routed      +84.3      0          +8.4 (FF)   0         
 lane 007    dfe_lane    routed      +39.7      0          +2.6 (FF)   0         0     3,706 um2, 24,734 cells, 51.6% of the core, 656 hold buffers
 array 006   dfe_array   routed      +72.4      0          +4.2 (FF)   0         0     21,459 cells, 2,705 hold buffers; release 1.2
 array8 001  dfe_array8  routed      +38.2      0          +2.5 (FF)   0         0     11,319 cells, 554 hold buffers, 1,192.6 um2
+rel 1.4     all three   signed off  +38.2      0          +2.5 (FF)   0         0     lane 007, array 006 and array8 001 rebuilt; SIGNOFF PASS at every level
 ==========  ==========  ==========  =========  =========  ==========  ========  ====  ============================================
 
 Release 1.3's run (runs/release_1_3_signoff.rst) rebuilt lane 007, array 006 and array8 001
 from commit ff0c577 into the same netlists, DEFs and GDS records, so it has no row of its own.
+Release 1.4's run (runs/release_1_4_signoff.rst, commit 1eb4797) rebuilt them once more, equal
+to release 1.3's, and is the first with SIGNOFF PASS at all three levels. Its row gives the worst
+setup and hold of the three levels (the part's).

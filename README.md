@@ -20,28 +20,35 @@ the same run, with the 16 tiles in a column above the strip, and the last one th
 top (array8 run 001). The pictures are drawn from the routed layouts by `make lane-picture`,
 `make array-picture` and `make array8-picture`.
 
-**Status: the 16-lane array is signed off (release 1.2, and again in release 1.3's run); the
-8-lane part is not.** Release 1.3's run, one `make signoff` from a fresh clone of commit
-ff0c577 with build/ empty, 6 threads and the locked limits beside it, then `make handoff` on
-the same layouts, gave `SIGNOFF PASS dfe_lane`, `SIGNOFF PASS dfe_array` and
-`SIGNOFF OPEN dfe_array8 (not signed off): 26 passed; open: bench, coverage, mutants,
-gatesim`. Every project script passed at every level (`checks: 9 passed, 0 failed` at each
-top) and the hand-off read back 72 of 72 slacks within 1 ps of sign-off. Its record is
-[runs/release_1_3_signoff.rst](runs/release_1_3_signoff.rst). The RTL is frozen at commit
+**Status: signed off, release 1.4: the 16-lane array and the 8-lane part.** Release 1.4's
+run, one `make signoff` from a fresh clone of commit 1eb4797 with build/ empty, 6 threads and
+the locked limits beside it, then `make handoff` on the same layouts, gave `SIGNOFF PASS
+dfe_lane`, `SIGNOFF PASS dfe_array` and `SIGNOFF PASS dfe_array8: 30 passed`. Every project
+script passed at both tops (`checks: 10 passed, 0 failed` at each, the register map script
+included) and the hand-off read back 72 of 72 slacks within 1 ps of sign-off. Its record is
+[runs/release_1_4_signoff.rst](runs/release_1_4_signoff.rst). The RTL is frozen at commit
 2ae72f3 (specification, RTL freeze); the 8-lane part's top module is new and changes no frozen
-file.
+file. signoff/pending is empty. What stays open:
 
-The part's four open checks come from the array bench, which is fixed for this change: five of
-its runs expect tiles at lanes 8 to 15, which the part reads as 0 as specified. They stand in
-[signoff/pending](signoff/pending). The register map script, added after the run, shows every
-address of lanes 8 to 31 reading 0 at the part's RTL. What else stays open:
-
-- Six mutant survivors that no legal input at the ports can tell apart (design review,
-  Surviving mutants). The command's proof step declined to try the array's ("the design is too
-  large").
+- Six mutant survivors of the tile and the 16-lane top and three of the part, each of which
+  no legal input at the ports can tell apart (design review, Surviving mutants). The
+  command's proof step declined to try the 16-lane top's ("the design is too large").
+- The array bench's run `sequencer` fails at `reg_clk` phases of 311 and 777 ps, which are not
+  its own, on an expectation that lane 3's acquisition outlasts four host accesses. The design
+  and the model agree in every cycle there (release 1.4's record, Weaknesses).
 - The 16-lane top's static IR drop is 1.76% on VSS against its 2% share.
 - The 16-lane top keeps 2,608 hold cells on the east outputs (runs/array_006_hold_budget.rst,
   Not done).
+
+## Release 1.4
+
+Release 1.4 hands off the tile, the 16-lane array and the 8-lane part from one clean run of all
+three levels at commit 1eb4797, and all three are signed off. The array bench now takes its
+last lane with a tile from the lane count and checks every access that its 16-lane runs make to
+lanes 8 to 15 as one to a lane without a tile, so its runs pass at 8 lanes while the 16-lane
+runs make exactly the accesses that they made before. The layouts were not changed. The run
+rebuilt all three as release 1.3's run built them (netlists, DEFs and views byte for byte, GDS
+equal apart from time stamps), so release 1.2's 16-lane design is the one in this hand-off set.
 
 ## Release 1.3
 
@@ -82,9 +89,9 @@ the hand-off scripts, not the design or its flow.
 
 ### 16-lane array
 
-All figures come from release 1.3's sign-off run (commit ff0c577), which rebuilt lane run 007
+All figures come from release 1.4's sign-off run (commit 1eb4797), which rebuilt lane run 007
 and array run 006 of release 1.2 exactly, from the project scripts of that run and from the hold
-accounting (`make hold-budget`) on its layouts.
+accounting (`make hold-budget`) on the same layouts.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -103,19 +110,20 @@ accounting (`make hold-budget`) on its layouts.
 | SLVT share | at most 32% of cells | 0% in the tile, 0.28% in the top (the trunk) | SLVT share script |
 | layers | tile M1 to M6; top M1 to M7, M8 and M9 for power | tile signals on M2 to M6; top signals on M2 to M7 | sign-off routing check |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.57% (VDD), top 1.76% (VSS), sum 2.07% (VDD) | sign-off, IR-drop sum script |
-| project scripts | all pass | 9 of 9 pass; the register map script, added after the run, passes too | `make checks` |
+| project scripts | all pass | 10 of 10 pass, the register map script included | `make checks` |
 | power | | tile 18.90 mW, array 311.9 mW on the workload | sign-off |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; 100% line and branch coverage, mutants 30 of 30 and 18 of 20 | sign-off |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass; 99.4% lines and 98.2% branches, mutants 27 of 30 and 19 of 20 | sign-off |
 
 ### 8-lane part
 
-These figures come from release 1.3's sign-off run (commit ff0c577), which rebuilt array8 run
-001 exactly, from `make checks8` in that run and from the hold accounting on its layouts.
+These figures come from release 1.4's sign-off run (commit 1eb4797), which rebuilt array8 run
+001 exactly, from `make checks8` in that run and from the hold accounting on the same layouts.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, `levels` 1 of 1 | SIGNOFF OPEN: 26 checks pass; bench, coverage, mutants and gate-level simulation open (fixed bench); `levels` 1 of 1 | sign-off |
+| sign-off | SIGNOFF PASS, `levels` 1 of 1 | SIGNOFF PASS: 30 checks pass, `levels` 1 of 1; 99.4% lines and 98.2% branches at 8 lanes, mutants 28 of 30 and 19 of 20, gate-level simulation 24 of 24 | sign-off |
+| project scripts | all pass | 10 of 10 pass, the register map script included | `make checks8` |
 | throughput | 400 symbols per cycle | 400 (workload run) | sign-off bench check |
 | latency | at most 12 cycles, fixed | 6 cycles for every block | sign-off bench check |
 | core clock | 941 ps at SS, hold also at FF | setup +38.2 ps at SS, hold +2.5 ps at FF, tiles by their views | sign-off |
@@ -124,7 +132,7 @@ These figures come from release 1.3's sign-off run (commit ff0c577), which rebui
 | block insertion and skew | at most 595 ps, skew within 100 ps | 387.9 ps late-derated at SS, skew 35.4 ps | clock insertion script |
 | channels between tiles | at most 10 um | 5.94 um | floorplan (lane pitch 129.6 um) |
 | SLVT share | at most 32% | 0.25% of the top's cells (the trunk), 0% in the tile | SLVT share script |
-| static IR drop | 3% per rail (1% tile, 2% top) | top 1.27% (VSS), sum with the tile 1.79% (VDD) | sign-off, IR-drop sum script |
+| static IR drop | 3% per rail (1% tile, 2% top) | top 1.27% (VSS), sum with the tile 1.80% (VDD) | sign-off, IR-drop sum script |
 | scan shift | every chain | 16 chains of 1,873 to 1,883 flops | scan shift script |
 | four-state run | no control output unknown after reset | 0 unknown samples, 8 of 8 tiles | four-state script |
 | cells | about 5,500 of the top's own (limit 11,000) | 3,279 after synthesis, 11,319 routed | sign-off, flow reports |
@@ -133,7 +141,8 @@ These figures come from release 1.3's sign-off run (commit ff0c577), which rebui
 | west-input hold on the shorter trunk | within the tile's 34 ps | no west input padded at the top; flat timing keeps at least 29.3 ps of hold on each of 3,208 west paths at FF | hold accounting |
 
 The runs are in [runs/runs.rst](runs/runs.rst), with a record of each that decided something:
-release 1.3's in [runs/release_1_3_signoff.rst](runs/release_1_3_signoff.rst), the 8-lane
+release 1.4's in [runs/release_1_4_signoff.rst](runs/release_1_4_signoff.rst), release 1.3's
+in [runs/release_1_3_signoff.rst](runs/release_1_3_signoff.rst), the 8-lane
 part's first layout in [runs/array8_001_first_layout.rst](runs/array8_001_first_layout.rst),
 the hold budget in [runs/array_006_hold_budget.rst](runs/array_006_hold_budget.rst), release
 1.1's in [runs/release_1_1_signoff.rst](runs/release_1_1_signoff.rst), the one
@@ -161,15 +170,16 @@ wanted; every result is rebuilt from committed files.
 | `make hold-budget` | the hold buffers of both routed levels by stage, cell and interface, each stage's loss of hold slack, and the west inputs' hold requirement split into its parts |
 | `make signoff` | every level from the committed files to GDS, the ECO stage included, the sign-off command on each level, then `make checks` and `make checks8` |
 | `make handoff` | the set for chip integration in `build/handoff/` (views, layouts, netlists, parasitics and resolved constraints of the tile and both tops, with a manifest), read back against sign-off's slacks (`make handoff-check-selftest` shows the check refusing bad constraints) |
-| `make ci` | the CI steps: lock, design, bench, coverage and mutants of every level, the array bench on the 8-lane top in the simulator, the tile's flow with its checks and equivalence, both tops through placement, early sign-off of every level |
+| `make ci` | the CI steps: lock, design, bench, coverage and mutants of every level, the array bench on the 8-lane top in the simulator with its two refusals, the tile's flow with its checks and equivalence, both tops through placement, early sign-off of every level |
 | `signoff run signoff/dfe_lane.toml` | the tile's whole sign-off run (11 minutes at 6 jobs in release 1.3's run) |
 | `signoff run signoff/dfe_array.toml` | the top's whole sign-off run (57 minutes at 6 jobs in release 1.3's run, most of it DRC) |
-| `signoff run signoff/dfe_array8.toml` | the 8-lane part's whole sign-off run (29 minutes at 6 jobs in release 1.3's run) |
+| `signoff run signoff/dfe_array8.toml` | the 8-lane part's whole sign-off run (37 minutes at 6 jobs in release 1.4's run, with its mutant check) |
 
-The test command is `bash .ci/run`, which installs what it needs and runs `make ci` (16
-minutes in a clean clone of commit da677ef with an empty HOME on 15 cores, `ci: 13 passed, 0
-failed`). The function steps run
-beside the flow steps, at thread and job counts that fit the machine together.
+The test command is `bash .ci/run`, which installs what it needs and runs `make ci` (19
+minutes in a clean clone of commit 1eb4797 with an empty HOME on 15 cores, beside release
+1.4's sign-off run, `ci: 14 passed, 0 failed`). The function steps run beside the flow steps,
+at thread and job counts that fit the machine together, and the 16-lane top's function step
+follows the flow steps beside the part's.
 
 The sign-off command checks everything except what the project's own scripts cover. Where an
 item is open, it stands in signoff/pending with its figure and cause.
