@@ -22,6 +22,10 @@ set chain_inputs [get_ports {req_in_* frame_in rsp_in_* rpt_in_* rst_in_n scan_e
 set chain_outputs [get_ports {req_out_* frame_out rsp_out_* rpt_out_* rst_out_n scan_en_out scan_out[*]}]
 
 set_load 10 [all_outputs]
+# The east outputs drive only the array's port buffer and its wire, 0.45 fF at the least in
+# either array. Their hold is timed below that: a delay cell that drives a pin is 25 to 35 ps
+# slower into 10 fF at FF than at the array.
+set_load -min 0.4 $east_outputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 
 # port budgets from the mean clock arrival at the port registers
@@ -36,7 +40,12 @@ set_input_delay {*}$outside -max 420 $west_inputs
 # and wire (the specification's timing budgets).
 set_input_delay {*}$outside -min -34 $west_inputs
 set_output_delay {*}$outside -max 465 $east_outputs
-set_output_delay {*}$outside -min 0 $east_outputs
+# The tile also takes the east outputs' hold requirement at the array's pins, as far as its
+# port buffers carry it as delay cells: the 8-lane part's whole, and the 16-lane top's but for
+# lanes 8 to 15, which that top pads beyond it. The array counts it from the strip's flops,
+# which come after the tiles' registers, and launches from the tile pins' early-derated clock
+# (the specification's timing budgets).
+set_output_delay {*}$outside -min -43 $east_outputs
 
 set_input_delay {*}$outside -max 470 $chain_inputs
 set_input_delay {*}$outside -min 0 $chain_inputs

@@ -15,6 +15,9 @@ set_case_analysis 1 [get_ports scan_en_in]
 
 # port loads and drivers
 set_load 10 [all_outputs]
+# east outputs at the array's load for hold, as in mission mode
+set east_outputs [get_ports {fec_valid fec_data[*]}]
+set_load -min 0.4 $east_outputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 
 # port budgets, 40% of the period each way
@@ -26,3 +29,6 @@ set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+# The array times the east outputs' hold in shift as in mission mode, so the tile takes the
+# same share of it.
+set_output_delay {*}$outside -min -43 $east_outputs
