@@ -40,7 +40,7 @@ report_clock_tree $reports/4_cts_tree.txt $repair_corners
 report_slack $reports/4_cts_tree_slack.txt {*}$repair_corners
 
 # repair at both corners
-tighten_port_hold
+tighten_port_hold 0 $east_credit_cts
 global_route -start_incremental
 unset_dont_use $hold_cells
 repair_design

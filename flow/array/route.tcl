@@ -23,7 +23,7 @@ report_clock_tree $reports/5_global_clock.txt $repair_corners
 report_slack $reports/5_global_slack.txt {*}$repair_corners
 
 # repair on the global routes
-tighten_port_hold
+tighten_port_hold 0 $east_credit_route
 global_route -start_incremental
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin_route {*}$hold_repair_options

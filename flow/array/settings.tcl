@@ -115,6 +115,17 @@ set gate_buffer BUFx12f_ASAP7_75t_L
 # sign-off's extraction, holds the west inputs to the same rule, as a guard against a tree
 # that asks more of them than the tile's 34 ps.
 set views_error 4
+# The tile takes the east outputs' whole hold requirement too. The top's estimates before the
+# final extraction put the strip's flops, which the east outputs' budget counts from, too
+# late, and so read the east outputs' hold worse than it ends. On release 1.4's tops at FF,
+# 95% of the east ends gained at least 5.4 ps (16 lanes) and 8.0 ps (8 lanes) from the clock
+# tree stage's estimate to the final extraction, and 9.8 and 13.6 ps from the routing stage's,
+# and no end gained less than 4.6 and 8.9 ps. Those stages take the lesser figure off the
+# east outputs' hold, so that they pad fewer ends that meet it once extracted; an end that
+# gains less is left to the ECO, which times on the final extraction, takes nothing off and
+# repairs what remains under its margin.
+set east_credit_cts 5
+set east_credit_route 9
 set setup_margin 10
 set hold_margin_cts 2
 set hold_margin_route 2

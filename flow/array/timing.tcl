@@ -177,16 +177,18 @@ proc strip_offset {corner} {
 # Repair and the ECO's hold check only: the east outputs' earliest required time moved back by
 # what flat timing may ask beyond the views. A strip later than the tiles' registers makes
 # the views the stricter on the east outputs, and one earlier flat timing, by the offset,
-# and the views may differ from flat timing by their error besides. With west set, as in the
-# ECO on sign-off's extraction, the west inputs' earliest arrival moves ahead by the same rule,
-# so that a tree that asks more of them than the tile takes is repaired there.
-proc tighten_port_hold {{west 0}} {
+# and the views may differ from flat timing by their error besides. A stage that times on
+# estimates moves it forward by credit, the least by which its estimates put the strip's
+# flops too late. With west set, as in the ECO on sign-off's extraction, the west inputs'
+# earliest arrival moves ahead by the same rule, so that a tree that asks more of them than
+# the tile takes is repaired there.
+proc tighten_port_hold {{west 0} {credit 0}} {
     set offset [strip_offset [lindex $::repair_corners end]]
-    set east [expr {max(0.0, $::views_error - $offset)}]
+    set tighter [expr {max(0.0, $::views_error - $offset)}]
     set outside [at_mean_arrival clk]
-    set_output_delay {*}$outside -min [expr {-$east}] [get_ports {fec_valid[*] fec_data[*]}]
-    set text [format "port hold: strip %.1f ps after the tiles' registers at %s; east outputs %.1f ps earlier" \
-        $offset [lindex $::repair_corners end] $east]
+    set_output_delay {*}$outside -min [expr {$credit - $tighter}] [get_ports {fec_valid[*] fec_data[*]}]
+    set text [format "port hold: strip %.1f ps after the tiles' registers at %s; east outputs %.1f ps earlier, %.1f ps of credit" \
+        $offset [lindex $::repair_corners end] $tighter $credit]
     if {$west} {
         set early [expr {max(0.0, $::views_error + $offset)}]
         set_input_delay {*}$outside -min [expr {-$early}] [get_ports {ffe_valid[*] ffe_data[*]}]

@@ -23,6 +23,7 @@ report_clock_and_slack $repair_corners $build/reports/4_cts_tree.txt
 unset_dont_use $hold_cells
 repair_design
 size_port_buffers_for_hold [get_ports $hold_sized_ports] [lindex $repair_corners end] $hold_margin_cts $hold_cells
+add_port_delay_cells [get_ports $hold_delayed_outputs] [lindex $repair_corners end] $hold_margin_cts $hold_cells
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin_cts {*}$hold_repair_options
 detailed_placement
 global_connect

@@ -111,13 +111,15 @@ set setup_margin 10
 set hold_margin_cts 2
 set hold_margin_route 3
 set hold_margin_eco 2
-# Hold repair may also use the delay cells, which the bar on thin cells keeps out. The input
-# ports' buffers take the delay cell that their hold needs, smallest first.
+# Hold repair may also use the delay cells, which the bar on thin cells keeps out. The port
+# buffers of the west inputs, the chain inputs and the east outputs take the delay cell that
+# their hold needs, smallest first.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # The router's own options for hold repair come from the tool settings (tools/), and may be
 # none.
 set hold_repair_options [expr {[info exists ::env(PNR_HOLD_REPAIR_OPTIONS)] ? $::env(PNR_HOLD_REPAIR_OPTIONS) : ""}]
-set hold_sized_ports {ffe_* req_in_* frame_in rsp_in_* rpt_in_* rst_in_n scan_in*}
+set hold_sized_ports {ffe_* req_in_* frame_in rsp_in_* rpt_in_* rst_in_n scan_in* fec_*}
+set hold_delayed_outputs {fec_*}
 
 # scan
 set scan_chains 16
