@@ -57,3 +57,37 @@ hold-budget:
 	    python3 scripts/hold_budget.py $(HOLD_BUILD)/flat/func.ff.ports.json; \
 	} > $(HOLD_BUILD)/report.txt
 	@cat $(HOLD_BUILD)/report.txt
+
+# what each top asks of the east outputs beyond the tile's own hold timing, by lane, on the
+# layouts in LANE_BUILD, build/dfe_array and build/dfe_array8 (specification, timing budgets),
+# by the flow's timer and again by the open timer that sign-off runs
+EAST_BUILD ?= build/east_hold
+EAST_TOPS = dfe_array dfe_array8
+SIGNOFF_TIMER ?= sta
+# $(1) top, $(2) mode, $(3) corner, $(4) folder
+east_top_env = CHECK_LIBS='$(CHECK_LIBS)' CHECK_TOP=$(1) CHECK_TOP_NETLIST=build/$(1)/6_final.v \
+    CHECK_TOP_SPEF=build/$(1)/6_final_CORNER.spef CHECK_BLOCK=dfe_lane CHECK_BLOCK_VIEW=$(TILE_VIEW) \
+    CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=constraints/dfe_array_$(2).sdc EAST_JSON=$(4)/$(1).$(2).$(3).json
+# $(1) timer command with its log as $$log, $(2) folder
+east_runs = for mode in func shift; do for corner in ff ss; do \
+	    log=$(2)/dfe_lane.$$mode.$$corner.log; \
+	    $(call tile_env,$(TILE_SPEF)) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=constraints/dfe_lane_$$mode.sdc \
+	        EAST_JSON=$(2)/dfe_lane.$$mode.$$corner.json $(1) || exit 1; \
+	    for top in $(EAST_TOPS); do \
+	        log=$(2)/$$top.$$mode.$$corner.log; \
+	        $(call east_top_env,$$top,$$mode,$$corner,$(2)) $(1) || exit 1; \
+	    done; \
+	    echo "== $$mode $$corner"; \
+	    python3 scripts/east_hold.py $(2)/dfe_lane.$$mode.$$corner.json \
+	        $(foreach top,$(EAST_TOPS),$(2)/$(top).$$mode.$$corner.json) || exit 1; \
+	done; done
+
+.PHONY: east-hold
+east-hold:
+	@rm -rf $(EAST_BUILD) && mkdir -p $(EAST_BUILD)/flow $(EAST_BUILD)/signoff
+	@( \
+	    echo "=== the flow's timer"; \
+	    $(call east_runs,$(call pnr_run,scripts/east_hold.tcl,$$log),$(EAST_BUILD)/flow) && \
+	    echo "=== sign-off's timer" && \
+	    $(call east_runs,$(SIGNOFF_TIMER) -no_splash -exit -threads $(THREADS) scripts/east_hold.tcl > $$log 2>&1,$(EAST_BUILD)/signoff) \
+	) > $(EAST_BUILD)/report.txt; status=$$?; cat $(EAST_BUILD)/report.txt; exit $$status

@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
 """Loss of hold slack at FF from one stage's estimate to the final extraction.
 
-usage: hold_loss.py --final FINAL.txt --stage NAME=SLACK.txt=STAGE.def ... [--near PS]
+usage: hold_loss.py --final FINAL.txt --stage NAME=SLACK.txt=STAGE.def ... [--near PS] [--ends PATTERN]
 
 Each slack file is one end a line (end, slack in ps, hold buffers on its path), as
 hold_stage_slack.tcl writes them. An end counts when its final path holds no hold buffer
 that the stage's DEF lacks, so that no later repair moved it; the loss is the stage's slack
 less the final one, positive where the final extraction is worse. Ends whose stage slack
-lies above PS (default 30) are left out, since no margin is spent on them.
+lies above PS (default 30) are left out, since no margin is spent on them. PATTERN keeps
+only the ends whose name matches it (fnmatch), such as the east outputs.
 """
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -54,6 +56,7 @@ def main():
     parser.add_argument("--final", required=True)
     parser.add_argument("--stage", action="append", required=True, help="NAME=SLACK.txt=STAGE.def")
     parser.add_argument("--near", type=float, default=30.0)
+    parser.add_argument("--ends", default="*")
     args = parser.parse_args()
 
     final = read_slack(args.final)
@@ -64,7 +67,7 @@ def main():
         present = def_names(stage_def)
         losses = []
         for end, (slack, _) in stage.items():
-            if end not in final or slack > args.near:
+            if end not in final or slack > args.near or not fnmatch.fnmatchcase(end, args.ends):
                 continue
             final_slack, buffers = final[end]
             if any(buffer and buffer not in present for buffer in buffers):
