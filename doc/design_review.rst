@@ -2,8 +2,8 @@ Egeria-DFE design review
 ========================
 
 The plan was reviewed twice by reading it against the requirements, before any RTL was written,
-and the hold budget of release 1.2, which changed the timing budgets, and the 8-lane part were
-reviewed the same way.
+and the hold budget of release 1.2, which changed the timing budgets, the 8-lane part and the
+east outputs' hold share of release 1.5 were reviewed the same way.
 Each row gives the failing case that was shown, its severity, the fix that the specification now
 carries, and the test or run that covers it. The status says whether that test or run has been
 run on the design as it stands, and with what result.
@@ -206,6 +206,74 @@ scripts, and its measured figures went into the fixes.
      - The argument counts from the cycle in which the reset takes effect, 20 ``clk`` cycles (18.8 ns) against 14.8 ns, which holds for 4 lanes or more.
      - The bench's ``reset_core`` and ``resets`` runs at 8 lanes.
      - Fixed in the text, and both runs pass at 8 lanes (sign-off's bench check of ``dfe_array8``).
+
+Fifth review: the east outputs' hold share
+------------------------------------------
+
+The change that gives the tile the east outputs' hold requirement was reviewed before its first
+build, against release 1.4's layouts. The review worked lanes 0, 7, 8 and 15 of the 16-lane top
+and lanes 0 and 7 of the part through it with the open static timer on the flow's extraction,
+and read the rest. The change then reviewed carried a share of 70 ps; the share of 43 ps that
+was built follows from E8 and the builds of array run 007.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 25 25 22 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - E1
+     - high
+     - Lane 15 of the 16-lane top, ``fec_data[1593]``, FF. The flow's timer takes the east outputs' reference register at its late arrival (required 414.7 ps, slack 20.8 ps), sign-off's timer at its early arrival and from another flop of the strip (required 359.4 ps, slack 76.2 ps). The derivation gave the flow's figures (67.1 ps at lane 15) as what the top asks, where sign-off's timer asks 12.3 ps.
+     - The specification names the timer of its table, gives sign-off's figures beside it and says why the share follows the stricter: the flow repairs against it and the project's flat timing script runs it. ``make east-hold`` reports both timers.
+     - ``make east-hold``.
+     - Fixed: both timers reported on release 1.4's layouts and on array run 007's.
+   * - E2
+     - high
+     - The integration notes kept the part's 497 east hold buffers at the top and gave only the west inputs' share, though the FEC's windows move: the tile's delay cells slow the east outputs at SS and FF.
+     - The integration notes give the east share and the windows of release 1.5 beside release 1.4's.
+     - The hand-off check's window lines.
+     - Fixed from release 1.5's run.
+   * - E3
+     - medium
+     - At 70 ps, lane 15 kept 0.9 ps beyond the ECO's margin on a tile that the change rebuilds, and a tile tree 1 ps faster would have the top pad lanes 14 and 15 again.
+     - The share keeps 4 ps for the rebuilt tile's tree, twice the 2.3 ps that the tile's insertion moved between lane runs 006 and 007, and the asks are measured again on the rebuilt layouts.
+     - ``make east-hold`` and ``make hold-budget`` on array run 007.
+     - Measured on array run 007: the part's top pads no east output.
+   * - E4
+     - medium
+     - Port buffers moved to placement met its setup repair, which may remove a buffer (array run 006 saw one removed at the top); the clock tree stage's check would then stop the run, or hold repair would pad the bare port.
+     - The port buffers stay at the clock tree stage. Placement instead keeps its repair off the 16 scan inputs' nets, whose bare ports had taken its 4 hold buffers.
+     - The clock tree stage's port buffer check; the hold budget's placement row.
+     - Fixed: the tile's placement inserts no hold buffer (lane run 008).
+   * - E5
+     - medium
+     - The stage credits of 5 and 9 ps were said to keep the top from padding any east end that meets its hold once extracted, and to be a 95th percentile of the error. The median gain is 8.6 ps, so the clock tree stage still pads some ends, and the figure is the gain that 95% of the ends reach.
+     - The settings and the specification give the figures as measured (95% of the east ends gained at least 5.4 and 9.8 ps, none less than 4.6 and 8.9 ps) and leave the rest to the ECO.
+     - ``make hold-budget`` (the ECO's column of the east outputs).
+     - Fixed in the text; the ECO padded no east output at either top (array run 007).
+   * - E6
+     - low
+     - The 0.4 fF bound rested on one slew buffer that repair put on lane 0 of the 16-lane top (0.45 fF in all), and the flow keeps no load above it.
+     - The bound is derived from the smallest buffer that the top can place at a tile pin (HB1, about 0.35 fF) and the shortest wire from the pin (0.1 fF).
+     - Reading of the specification.
+     - Fixed in the text; not checked by a script.
+   * - E7
+     - low
+     - One value serves both corners, so a few bits that need no delay at FF sit under the tile's margins at SS and are padded for SS alone, where the top asks less.
+     - Accepted and stated in the specification.
+     - The hold budget's count of the tile's east hold buffers.
+     - Stated.
+   * - E8
+     - low
+     - At 70 ps an HB4 port buffer adds only about 19 ps at FF to the HB1, so about 70 of the 101 bits need one more cell in every tile: 560 in the part's tiles against the 497 that its top drops. Several figures of the table differed from the report by 0.1 ps, and the trunk was given as 250 ps.
+     - The share is the part's whole requirement, 43 ps, which the port buffers carry alone, and the 16-lane top pads its lanes 8 to 15 beyond it. The figures follow the report.
+     - Array run 007, which built both shares on one placement.
+     - Fixed: on one placement the tile took 47 hold buffers more at 43 ps and 180 at 74 ps than with no share.
 
 Surviving mutants
 -----------------

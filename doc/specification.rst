@@ -343,10 +343,13 @@ strip's flops come 28.3 ps after the tiles' registers at FF and 29.1 ps at SS (a
 most of it in the clock gate and its buffer on most of the strip's branches. With one repeater
 fewer, with one or two more, or leaving the trunk one repeater earlier, they came later
 still. The views are therefore lenient on the west inputs and strict on the east outputs by
-that offset. The west inputs need no allowance for it, since the tile takes their whole hold
-requirement (Timing budgets); the top's repair adds to the east outputs' hold what flat
-timing may ask beyond the views, the offset where the strip is the earlier and 4 ps for the
-views' error, which comes to nothing while the strip is the later.
+that offset. Neither needs an allowance at the top for it, since the tile takes both their
+whole hold requirements (Timing budgets); the top's repair adds to the east outputs' hold
+what flat timing may ask beyond the views, the offset where the strip is the earlier and 4 ps
+for the views' error, which comes to nothing while the strip is the later. The top's
+estimates after the tree and on the global routes put the strip's flops 9.1 and 10.6 ps later
+than the final extraction does (release 1.4's 16-lane top), so that at FF the clock tree
+stage reads the east outputs' hold 4.6 to 44.7 ps worse than it ends, 8.6 ps at the median.
 
 All timing of both levels, in the flow, in the project's checks and in sign-off, reads one
 extraction: the open extractor that sign-off runs, on the layout's DEF, with the kit's rules and
@@ -375,7 +378,7 @@ arrival, and the 8 ps hold uncertainty applies at both levels.
 path                    array pins   tile pins      derivation
 ======================  ===========  =============  ==================================================
 west input              0 ps         -34 ps         the tile takes the whole requirement, see below
-east output             0 ps         0 ps           the top pads at its own side of the tile pin
+east output             0 ps         -70 ps         the tile takes the whole requirement, see below
 chain input and output  n/a          0 ps           hops are closed at the top through the models
 ======================  ===========  =============  ==================================================
 
@@ -403,6 +406,75 @@ lane against views that are lenient by the strip's offset, which took an allowan
 the bits a second time (array run 006). The tile's west input buffers are themselves the
 delay cells that their hold needs (HB4 on 400 of the 401). The figure holds for this top's
 trunk; a shorter trunk, as in the 8-lane part, asks less.
+
+An east output's hold at the array counts from the reference register of its port budgets, a
+flop of the strip, while the data leaves the tile's ``clk`` pin at the early arrival of the
+trunk. The tile's own timing counts from its own registers, so each top asks more of an east
+output than the tile sees. The difference in slack over the same bits, with the top's hold
+buffers taken out of its paths (``make east-hold``), splits into four parts. It was measured
+at every lane of both tops on release 1.4's layouts, in both modes at FF and SS, and is given
+here at the lane that asks most (ps, worst bit of that lane):
+
+==========================================  ===========  ===========  ===========  ===========
+part                                        16 lanes FF  16 lanes SS  8 lanes FF   8 lanes SS
+==========================================  ===========  ===========  ===========  ===========
+reference after the lane's registers        32.5         26.5         15.6         1.8
+derates on the reference and the trunk      46.2         60.5         31.8         42.8
+the top's port buffer and wire              -18.1        -33.9        -17.5        -35.5
+views against the tile's own timing         6.5          10.9         6.3          11.7
+what the top asks of the tile pin           67.1         64.0         36.2         20.8
+==========================================  ===========  ===========  ===========  ===========
+
+The first part is the strip's offset from the tiles' registers (Clocking) plus the lane's own
+place in the tiles' spread. The second is the 5% late derate on the reference and the 5%
+early derate on the 263 to 276 ps of trunk to the tile pin at FF, against the tile's own late
+derate on its reference. Lanes 0 to 7 of the 16-lane top share the strip's part of the trunk,
+take about 16 ps of common path credit for it and ask about 20 ps less. The views' part is
+mainly the tile's clock pin, which the tile alone drives through a buffer and the views do
+not. The lanes of one top differ by less than 8 ps at each half of the trunk, and the two
+modes ask the same.
+
+The table is the flow's timer's, which also runs the project's flat timing check. It takes a
+reference register's clock at its late arrival for a hold check. Sign-off's timer takes it at
+its early arrival, and picks another flop of the strip as the reference, so that it asks much
+less of the same bits: 12.3 ps at FF and nothing at SS on the 16-lane top, and nothing on the
+part (derates -6.7 ps against 46.2 at the 16-lane top's lane 15, FF). The share follows the
+stricter of the two, since the flow repairs against it and flat timing must meet it, and
+sign-off then sees that much more hold on the east outputs.
+
+The tile times its east outputs' hold at 0.4 fF, below the least load that either top puts
+on them. That is the input of the smallest buffer that the top can place there (HB1, about
+0.35 fF) plus the shortest wire from the pin (0.1 fF), and release 1.4's least was 0.45 fF.
+At the 10 fF of its setup and electrical budgets, the delay cell that drives each pin was 25
+to 35 ps slower at FF than at the top, and the same measurement asked 96.6 ps at FF and
+118.6 ps at SS.
+
+One tile serves both tops, and every delay cell that it takes costs 16 cells in the 16-lane top
+and 8 in the part. The tile therefore takes what its east output buffers can carry alone, and
+no more: its east outputs' earliest required time is 43 ps after the array's budget of 0, in
+both modes. That is the part's whole requirement, the 36.2 ps above, the 2 ps margin of the
+top's ECO and 4 ps for the rebuilt tile's clock tree (about twice the 2.3 ps by which the
+tile's insertion moved from lane run 006 to lane run 007), rounded up. On release 1.4's tile
+an HB4 in place of the HB1 that drove most pins holds every east bit to 44 ps at FF with the
+2 ps margin, so the tile's east output buffers are the delay cells that their hold needs,
+sized with the west inputs' buffers once the tree stands. The part's top pads no east output.
+The 16-lane top asks more of lanes 8 to 15 (49.9 to 67.1 ps) and of a few bits of lanes 0 and
+1, and pads those bits at its own side of the tile pins.
+
+The tile could take the 16-lane top's whole requirement instead (74 ps: the 67.1 ps and the
+same margins), and neither top would pad an east output. But an HB4 adds only about 19 ps at
+FF to the HB1, so about 70 of the 101 bits would need one more delay cell in every tile, 560
+at the part against the 497 that its top padded, and 1,120 at 16 lanes against 2,608. Built
+that way (array run 007), both arrays had more hold buffers than release 1.4's. One value
+serves both corners, since FF asks the most, and the bits that the port buffers leave under
+the tile's margins, at SS or after the final extraction, are padded by the tile's hold repair.
+
+The top's estimates before the final extraction put the strip's flops 9 to 11 ps too late
+(Clocking) and so read the east outputs' hold worse than it ends. The top's clock tree and
+routing stages take 5 and 9 ps off the east outputs' hold: on release 1.4's tops at FF, 95%
+of the east ends gained at least 5.4 and 9.8 ps from those stages' estimates to the final
+extraction, and none less than 4.6 and 8.9 ps. An end that gains less is left to the ECO on
+the final extraction, which takes nothing off and repairs what remains under its margin.
 
 A chain hop from a flip-flop in one tile to a flip-flop in the next is one cycle, closed at the
 top through the tile's timing models. The static IR-drop limit of 3% per rail is shared as 1% in
