@@ -100,6 +100,23 @@ def port_base(net):
     return re.sub(r"\[\d+\]$", "", net)
 
 
+def port_widths(path):
+    """Bits of each vector port declared in the netlist."""
+    widths = {}
+    for high, low, name in re.findall(r"^\s*(?:input|output)\s*\[(\d+):(\d+)\]\s*(\w+)\s*;", open(path).read(), re.M):
+        widths[name] = abs(int(high) - int(low)) + 1
+    return widths
+
+
+def east_lane(net, widths):
+    """Lane of an east output bit, from the bits of fec_data per bit of fec_valid."""
+    found = re.match(r"(\w+)\[(\d+)\]$", net)
+    if not found or not widths.get("fec_valid"):
+        sys.exit(f"hold_buffers: can't place east output {net} in a lane")
+    per_lane = widths[found.group(1)] // widths["fec_valid"]
+    return int(found.group(2)) // per_lane
+
+
 class Graph:
     def __init__(self, instances, ports, assigns, macro_pins):
         self.instances = instances
@@ -226,11 +243,13 @@ def main():
     if not stages:
         sys.exit("hold_buffers: name the stage DEFs with --stage")
 
+    ports_width = port_widths(args.netlist)
     hold = sorted(n for n in instances if HOLD_NAME.match(n))
     by_stage = Counter()
     by_cell = defaultdict(Counter)
     by_interface = defaultdict(Counter)
     west_per_port = Counter()
+    east_per_lane = Counter()
     for name in hold:
         master = instances[name][0]
         stage = next((s for s, names in stages if name in names), "unknown")
@@ -242,6 +261,9 @@ def main():
         by_interface[kind][stage] += 1
         if kind == "west inputs":
             west_per_port[origin[1]] += 1
+        if kind == "east outputs" and args.level == "array":
+            for lane in sorted({east_lane(s[1], ports_width) for s in sinks if s[0] == "port" and s[1].startswith("fec_")}):
+                east_per_lane[lane] += 1
 
     stage_order = [s for s, _ in stages] + (["unknown"] if by_stage["unknown"] else [])
     masters = sorted({m for c in by_cell.values() for m in c})
@@ -259,6 +281,10 @@ def main():
         print("west input bits by hold buffers in their chain: "
               + ", ".join(f"{n}: {counts[n]}" for n in sorted(counts)))
     print(f"west input ports read: {len(west_ports)} declarations")
+    if args.level == "array":
+        lanes = ports_width.get("fec_valid", 0)
+        print(f"east output hold buffers by lane ({lanes} lanes): "
+              + (", ".join(f"{lane}: {east_per_lane[lane]}" for lane in sorted(east_per_lane)) or "none"))
     if by_stage["unknown"]:
         sys.exit(f"hold_buffers: {by_stage['unknown']} hold buffers are in no stage's DEF")
 
