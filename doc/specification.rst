@@ -464,8 +464,9 @@ The 16-lane top asks more of lanes 8 to 15 (49.9 to 67.1 ps) and of a few bits o
 The tile could take the 16-lane top's whole requirement instead (74 ps: the 67.1 ps and the
 same margins), and neither top would pad an east output. But an HB4 adds only about 19 ps at
 FF to the HB1, so about 70 of the 101 bits would need one more delay cell in every tile, 560
-at the part against the 497 that its top padded, and 1,120 at 16 lanes against 2,608. Built
-that way (array run 007), both arrays had more hold buffers than release 1.4's. One value
+at the part against the 497 that its top padded. Built on one tile placement (array run 007),
+that share gave 1,237 hold buffers more than no share at 16 lanes and 851 more at 8 lanes,
+and the share of 43 ps 179 and 168 fewer. One value
 serves both corners, since FF asks the most, and the bits that the port buffers leave under
 the tile's margins, at SS or after the final extraction, are padded by the tile's hold repair.
 

@@ -21,10 +21,15 @@ lane 007    dfe_lane    routed      +39.7      0          +2.6 (FF)   0         
 array 006   dfe_array   routed      +72.4      0          +4.2 (FF)   0         0     21,459 cells, 2,705 hold buffers; release 1.2
 array8 001  dfe_array8  routed      +38.2      0          +2.5 (FF)   0         0     11,319 cells, 554 hold buffers, 1,192.6 um2
 rel 1.4     all three   signed off  +38.2      0          +2.5 (FF)   0         0     lane 007, array 006 and array8 001 rebuilt; SIGNOFF PASS at every level
+lane 008    dfe_lane    routed      +38.6      0          +2.1 (FF)   0         0     24,511 cells, 576 hold buffers; east outputs' share 43 ps
+array 007   dfe_array   routed      +51.7      0          +2.7 (FF)   0         0     18,926 cells, 793 hold buffers (664 east, lanes 8 to 15)
+array8 002  dfe_array8  routed      +110.2     0          +3.1 (FF)   0         0     11,135 cells, 69 hold buffers, no east output padded
 ==========  ==========  ==========  =========  =========  ==========  ========  ====  ============================================
 
 Release 1.3's run (runs/release_1_3_signoff.rst) rebuilt lane 007, array 006 and array8 001
 from commit ff0c577 into the same netlists, DEFs and GDS records, so it has no row of its own.
 Release 1.4's run (runs/release_1_4_signoff.rst, commit 1eb4797) rebuilt them once more, equal
 to release 1.3's, and is the first with SIGNOFF PASS at all three levels. Its row gives the worst
-setup and hold of the three levels (the part's).
+setup and hold of the three levels (the part's). Lane 008, array 007 and array8 002 give the
+tile part of the east outputs' hold (runs/array_007_east_hold.rst), with the flow's final
+figures; release 1.5's run rebuilt them.
