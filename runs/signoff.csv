@@ -1,34 +1,34 @@
 name,figure,value
 dfe_array,bench_latency_cycles,6
 dfe_array,bench_symbols_per_cycle,800
-dfe_array,cell_area_um2,2179.59
+dfe_array,cell_area_um2,1971.92
 dfe_array,core_area_um2,173411
 dfe_array,die_area_um2,173455
 dfe_array,excepted_endpoints,258
 dfe_array,exceptions,26
-dfe_array,hold_slack_ns,0.004243
+dfe_array,hold_slack_ns,0.002681
 dfe_array,max_delays_ns,31.3889
 dfe_array,period_ns,0.941
 dfe_array,power_mw,311.854
-dfe_array,setup_slack_ns,0.072418
-dfe_array,synth_cells,5491
+dfe_array,setup_slack_ns,0.051924
+dfe_array,synth_cells,5384
 dfe_array,timed_endpoints,24116
-dfe_array,wire_length_um,191031
+dfe_array,wire_length_um,182561
 dfe_array8,bench_latency_cycles,6
 dfe_array8,bench_symbols_per_cycle,400
-dfe_array8,cell_area_um2,1192.56
+dfe_array8,cell_area_um2,1173.4
 dfe_array8,core_area_um2,88366.6
 dfe_array8,die_area_um2,88410.9
 dfe_array8,excepted_endpoints,258
 dfe_array8,exceptions,26
-dfe_array8,hold_slack_ns,0.002464
+dfe_array8,hold_slack_ns,0.003059
 dfe_array8,max_delays_ns,30.9201
 dfe_array8,period_ns,0.941
 dfe_array8,power_mw,156.199
-dfe_array8,setup_slack_ns,0.03818
-dfe_array8,synth_cells,3279
+dfe_array8,setup_slack_ns,0.110711
+dfe_array8,synth_cells,3278
 dfe_array8,timed_endpoints,12596
-dfe_array8,wire_length_um,110646
+dfe_array8,wire_length_um,111937
 dfe_lane,bench_latency_cycles,6
 dfe_lane,bench_symbols_per_cycle,50
 dfe_lane,cell_area_um2,3706.34
