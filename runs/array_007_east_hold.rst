@@ -103,7 +103,21 @@ What decided it
 Lane run 008, array run 007 and array8 run 002
 ----------------------------------------------
 
-``make hold-budget``, tile::
+``make hold-budget`` on release 1.4's layouts, rebuilt from commit 7719c2f, by interface and
+stage (tile; 16-lane top; part's top)::
+
+    interface      placement  clock tree  routing  eco  all
+    west inputs            0         567        0    0  567
+    scan shift             4          31       31    0   66
+    internal               0           4       19    0   23
+
+    east outputs                     2585       23    0  2608
+    scan shift                         82       13    2    97
+
+    east outputs                       45      452    0   497
+    scan shift                         42       15    0    57
+
+On these layouts, tile::
 
     interface      placement  clock tree  routing  eco  all
     west inputs            0         447        0    0  447
