@@ -257,6 +257,8 @@ in array runs 003 and 004, and 5,431 against the views written on sign-off's ext
 array run 006 has 21,459 cells, among them the port buffers of every ``ffe_*`` and ``fec_*``
 pin, 2,705 hold buffers (2,608 on the east outputs; section Timing budgets) and the clock
 trees. Release 1.1's top had 28,169, with 9,506 hold buffers, most of them on the west inputs.
+Against lane run 008's views synthesis gave 5,384 cells, and the routed top of array run 007
+has 18,926, with 793 hold buffers, 664 of them on the east outputs of lanes 8 to 15.
 
 The counts by unit come from a synthesis with each unit kept as a module of its own, which stops
 optimization across their borders and costs 217 cells. It was run at commit 385c954 (RTL of
@@ -343,8 +345,9 @@ strip's flops come 28.3 ps after the tiles' registers at FF and 29.1 ps at SS (a
 most of it in the clock gate and its buffer on most of the strip's branches. With one repeater
 fewer, with one or two more, or leaving the trunk one repeater earlier, they came later
 still. The views are therefore lenient on the west inputs and strict on the east outputs by
-that offset. Neither needs an allowance at the top for it, since the tile takes both their
-whole hold requirements (Timing budgets); the top's repair adds to the east outputs' hold
+that offset. Neither needs an allowance at the top for it, since the tile takes the west
+inputs' whole hold requirement and the east outputs' up to 43 ps, and the top pads the rest
+of the east outputs' (Timing budgets); the top's repair adds to the east outputs' hold
 what flat timing may ask beyond the views, the offset where the strip is the earlier and 4 ps
 for the views' error, which comes to nothing while the strip is the later. The top's
 estimates after the tree and on the global routes put the strip's flops 9.1 and 10.6 ps later
@@ -378,7 +381,7 @@ arrival, and the 8 ps hold uncertainty applies at both levels.
 path                    array pins   tile pins      derivation
 ======================  ===========  =============  ==================================================
 west input              0 ps         -34 ps         the tile takes the whole requirement, see below
-east output             0 ps         -70 ps         the tile takes the whole requirement, see below
+east output             0 ps         -43 ps         the part's whole requirement, see below
 chain input and output  n/a          0 ps           hops are closed at the top through the models
 ======================  ===========  =============  ==================================================
 

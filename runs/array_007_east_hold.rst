@@ -1,5 +1,5 @@
 Array 007, array8 002 and lane 008: the east outputs' hold share at the tile pins
-================================================================================
+=================================================================================
 
 Release 1.4 padded the east outputs' hold at the tops: 2,608 hold buffers in the 16-lane top
 and 497 in the part, against none in the tile, whose east outputs had a minimum output delay
@@ -46,19 +46,18 @@ Every build below is a whole tile, and where given both tops, from the same scri
 the row's change. Hold buffers of the tile by interface, and the arrays' totals (16 tiles and
 the top, 8 tiles and the top):
 
-=====  ==============================================  =====  ====  ====  ====  =====  =====  ======  ======
-build  change                                          tile   west  east  scan  other  top16  16-lane  8-lane
-=====  ==============================================  =====  ====  ====  ====  =====  =====  ======  ======
-rel    release 1.4 (lane run 007)                      656    567   0     66    23     2,705  13,201  5,802
-A      74 ps, port buffers placed before placement's   861    619   81    72    89     n/a    n/a     n/a
-       repair
-B      74 ps, east outputs padded by hold repair       864    572   108   114   70     107    13,931  6,941
-C      74 ps, one delay cell beside the port buffer    842    572   127   103   40     124    13,596  6,792
-D      43 ps, as C                                     746    578   40    113   15     899    12,835  5,998
-P0     no share, placement P (below)                   529    447   0     80    2      1,724  10,188  4,845
-P74    74 ps, as C, placement P                        709    444   146   91    28     81     11,425  5,696
-P43    43 ps, as C, placement P (lane run 008)         576    447   51    75    3      793    10,009  4,677
-=====  ==============================================  =====  ====  ====  ====  =====  =====  ======  ======
+=====  ====================================================  ====  ====  ====  ====  =====  =====  =======  ======
+build  change                                                tile  west  east  scan  other  top16  16-lane  8-lane
+=====  ====================================================  ====  ====  ====  ====  =====  =====  =======  ======
+rel    release 1.4 (lane run 007)                            656   567   0     66    23     2,705  13,201   5,802
+A      74 ps, port buffers placed before placement's repair  861   619   81    72    89     n/a    n/a      n/a
+B      74 ps, east outputs padded by hold repair             864   572   108   114   70     107    13,931   6,941
+C      74 ps, one delay cell beside the port buffer          842   572   127   103   40     124    13,596   6,792
+D      43 ps, as C                                           746   578   40    113   15     899    12,835   5,998
+P0     no share, placement P (below)                         529   447   0     80    2      1,724  10,188   4,845
+P74    74 ps, as C, placement P                              709   444   146   91    28     81     11,425   5,696
+P43    43 ps, as C, placement P (lane run 008)               576   447   51    75    3      793    10,009   4,677
+=====  ====================================================  ====  ====  ====  ====  =====  =====  =======  ======
 
 The part's top had 29, 56, 30, 613, 24 and 69 hold buffers in builds B, C, D, P0, P74 and P43,
 on an east output only in P0 (539). Every build's top took the stage credits of 5 and 9 ps, so
