@@ -32,4 +32,5 @@ Release 1.4's run (runs/release_1_4_signoff.rst, commit 1eb4797) rebuilt them on
 to release 1.3's, and is the first with SIGNOFF PASS at all three levels. Its row gives the worst
 setup and hold of the three levels (the part's). Lane 008, array 007 and array8 002 give the
 tile part of the east outputs' hold (runs/array_007_east_hold.rst), with the flow's final
-figures; release 1.5's run rebuilt them.
+figures; release 1.5's run (runs/release_1_5_signoff.rst, commit 6852d0c) rebuilt them exactly
+and signed off all three levels (SIGNOFF PASS).

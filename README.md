@@ -12,21 +12,21 @@ and error counters. The same tile, unchanged, makes the 8-lane 800G part, whose 
 
 <img src="doc/images/dfe_lane.png" width="160" alt="routed dfe_lane tile"> <img src="doc/images/dfe_array.png" width="360" alt="south end of the routed dfe_array top"> <img src="doc/images/dfe_array_column.png" width="28" alt="whole column of the routed dfe_array top"> <img src="doc/images/dfe_array8_column.png" width="28" alt="whole column of the routed dfe_array8 top">
 
-The routed lane tile (lane run 007): input registers and slicers on the west, the selection
+The routed lane tile (lane run 008): input registers and slicers on the west, the selection
 tree in the middle, decisions on the east, chain pins on the south and north edges. The south
-end of the routed top (array run 006): the strip of the top's own logic, tiles 0 and 1 above it,
+end of the routed top (array run 007): the strip of the top's own logic, tiles 0 and 1 above it,
 and the clock trunk in the west margin. The narrow picture beside it shows the whole top from
 the same run, with the 16 tiles in a column above the strip, and the last one the 8-lane part's
-top (array8 run 001). The pictures are drawn from the routed layouts by `make lane-picture`,
-`make array-picture` and `make array8-picture`.
+top (array8 run 002). The pictures come from release 1.5's run and are drawn from the routed
+layouts by `make lane-picture`, `make array-picture` and `make array8-picture`.
 
-**Status: signed off, release 1.4: the 16-lane array and the 8-lane part.** Release 1.4's
-run, one `make signoff` from a fresh clone of commit 1eb4797 with build/ empty, 6 threads and
+**Status: signed off, release 1.5: the 16-lane array and the 8-lane part.** Release 1.5's
+run, one `make signoff` from a fresh clone of commit 6852d0c with build/ empty, 6 threads and
 the locked limits beside it, then `make handoff` on the same layouts, gave `SIGNOFF PASS
-dfe_lane`, `SIGNOFF PASS dfe_array` and `SIGNOFF PASS dfe_array8: 30 passed`. Every project
-script passed at both tops (`checks: 10 passed, 0 failed` at each, the register map script
-included) and the hand-off read back 72 of 72 slacks within 1 ps of sign-off. Its record is
-[runs/release_1_4_signoff.rst](runs/release_1_4_signoff.rst). The RTL is frozen at commit
+dfe_lane: 28 passed`, `SIGNOFF PASS dfe_array: 30 passed` and `SIGNOFF PASS dfe_array8: 30
+passed`. Every project script passed at both tops (`checks: 10 passed, 0 failed` at each, the
+register map script included) and the hand-off read back 72 of 72 slacks within 1 ps of sign-off. Its record is
+[runs/release_1_5_signoff.rst](runs/release_1_5_signoff.rst). The RTL is frozen at commit
 2ae72f3 (specification, RTL freeze); the 8-lane part's top module is new and changes no frozen
 file. signoff/pending is empty. What stays open:
 
@@ -36,9 +36,26 @@ file. signoff/pending is empty. What stays open:
 - The array bench's run `sequencer` fails at `reg_clk` phases of 311 and 777 ps, which are not
   its own, on an expectation that lane 3's acquisition outlasts four host accesses. The design
   and the model agree in every cycle there (release 1.4's record, Weaknesses).
-- The 16-lane top's static IR drop is 1.76% on VSS against its 2% share.
-- The 16-lane top keeps 2,608 hold cells on the east outputs (runs/array_006_hold_budget.rst,
-  Not done).
+- The 16-lane top keeps 664 hold buffers on the east outputs of lanes 8 to 15, which ask more
+  than the tile's 43 ps; taking them into the tile costs more in 16 and 8 tiles than they are
+  (runs/array_007_east_hold.rst).
+- The tile's hold buffers move by about 130 with its placement alone, so part of release
+  1.5's fall in them comes from the placement, not from the east outputs' share.
+- The 16-lane top's static IR drop is 1.66% on VSS against its 2% share.
+
+## Release 1.5
+
+Release 1.5 hands off the tile, the 16-lane array and the 8-lane part from one clean run of all
+three levels at commit 6852d0c. The tile now takes the east outputs' hold requirement at its
+own pins up to 43 ps (specification, Timing budgets): its east output buffers are the delay
+cells that the bits need, and the 8-lane part's top pads no east output. The 16-lane top still
+pads the east outputs of lanes 8 to 15 beyond that share (664 hold buffers), because taking
+them into the tile would cost more in 16 and 8 tiles than it saves (array run 007). The
+tile's placement no longer inserts hold buffers. Hold buffers fell from 13,201 to 10,009 in
+the 16-lane array and from 5,802 to 4,677 in the part, and placed cells from 417,203 to
+411,102 and from 209,191 to 207,223. The work and the builds that decided it are in
+[runs/array_007_east_hold.rst](runs/array_007_east_hold.rst), and the run in
+[runs/release_1_5_signoff.rst](runs/release_1_5_signoff.rst).
 
 ## Release 1.4
 
@@ -89,36 +106,36 @@ the hand-off scripts, not the design or its flow.
 
 ### 16-lane array
 
-All figures come from release 1.4's sign-off run (commit 1eb4797), which rebuilt lane run 007
-and array run 006 of release 1.2 exactly, from the project scripts of that run and from the hold
-accounting (`make hold-budget`) on the same layouts.
+All figures come from release 1.5's sign-off run (commit 6852d0c), which rebuilt lane run 008
+and array run 007 exactly, from the project scripts of that run and from the hold accounting
+(`make hold-budget`) on the same layouts.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV | tile: setup +39.7 ps at SS, hold +2.6 ps at FF; top: setup +72.4 ps at SS, hold +4.2 ps at FF, routed and extracted, tiles by their views | sign-off |
-| flat timing of the array | setup and hold met at SS and FF in both modes | setup +34.3 ps at SS, hold +2.6 ps at FF, in both modes, on sign-off's extraction | flat timing script |
-| one extraction | the flow's parasitics agree with sign-off's within 1% on the clock nets | 191 (tile) and 244 (top) clock nets within 1% | extraction script |
-| views against flat timing | within 10 ps on every tile boundary path | worst 2.9 ps over 92,160 pin slacks, SS and FF, both modes | model against flat script |
+| core clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV | tile: setup +41.4 ps at SS, hold +2.1 ps at FF; top: setup +51.9 ps at SS, hold +2.7 ps at FF, routed and extracted, tiles by their views | sign-off |
+| flat timing of the array | setup and hold met at SS and FF in both modes | setup +30.6 ps at SS, hold +2.1 ps at FF, in both modes, on sign-off's extraction | flat timing script |
+| one extraction | the flow's parasitics agree with sign-off's within 1% on the clock nets | 182 (tile) and 246 (top) clock nets within 1% | extraction script |
+| views against flat timing | within 10 ps on every tile boundary path | worst 3.1 ps over 92,160 pin slacks, SS and FF, both modes | model against flat script |
 | throughput | 50 symbols per cycle per lane, 800 for the array | 50 (tile bench), 800 (array bench) | sign-off bench check |
 | latency | at most 12 cycles, fixed | 6 cycles for every block | sign-off bench check |
-| tile clock insertion | at most 250 ps late-derated, spread under 80 ps | 155.4 ps nominal at SS, 159.1 ps derated, spread 17.3 ps | sign-off, clock insertion script |
-| tile port registers | within 25 ps of their mean | 7.1 ps (sign-off), 4.7 ps off the mean (script) | sign-off, clock insertion script |
-| block insertion and skew | at most 595 ps, skew within 100 ps | 587.7 ps late-derated at SS, skew 71.5 ps | clock insertion script |
-| tile size | about 24,000 cells, 2:1 outline at 52% | 24,734 cells routed, 61.884 x 123.66 um (1.998), 51.6% | sign-off, tile utilization script |
-| top's own logic | about 5,500 cells after synthesis (first estimate 11,000) | 5,491 after synthesis, 21,459 routed with port buffers and 2,705 hold buffers | sign-off, flow logs |
-| hold buffers | at most half of release 1.1's 41,202 | 13,201 (656 a tile, 2,705 in the top) | hold accounting |
-| SLVT share | at most 32% of cells | 0% in the tile, 0.28% in the top (the trunk) | SLVT share script |
+| tile clock insertion | at most 250 ps late-derated, spread under 80 ps | 153.4 ps nominal at SS, 156.6 ps derated, spread 15.2 ps | sign-off, clock insertion script |
+| tile port registers | within 25 ps of their mean | 6.8 ps (sign-off), 4.2 ps off the mean (script) | sign-off, clock insertion script |
+| block insertion and skew | at most 595 ps, skew within 100 ps | 589.6 ps late-derated at SS, skew 74.1 ps | clock insertion script |
+| tile size | about 24,000 cells, 2:1 outline at 52% | 24,511 cells routed, 61.884 x 123.66 um (1.998), 51.5% | sign-off, tile utilization script |
+| top's own logic | about 5,500 cells after synthesis (first estimate 11,000) | 5,384 after synthesis, 18,926 routed with port buffers and 793 hold buffers | sign-off, flow logs |
+| hold buffers | at most half of release 1.1's 41,202 | 10,009 (576 a tile, 793 in the top, 664 of them on the east outputs of lanes 8 to 15) | hold accounting |
+| SLVT share | at most 32% of cells | 0% in the tile, 0.32% in the top (the trunk) | SLVT share script |
 | layers | tile M1 to M6; top M1 to M7, M8 and M9 for power | tile signals on M2 to M6; top signals on M2 to M7 | sign-off routing check |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.57% (VDD), top 1.76% (VSS), sum 2.07% (VDD) | sign-off, IR-drop sum script |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.51% (VDD), top 1.66% (VSS), sum 2.16% (VDD) | sign-off, IR-drop sum script |
 | project scripts | all pass | 10 of 10 pass, the register map script included | `make checks` |
-| power | | tile 18.90 mW, array 311.9 mW on the workload | sign-off |
+| power | | tile 18.85 mW, array 310.7 mW on the workload | sign-off |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; 100% line and branch coverage, mutants 30 of 30 and 18 of 20 | sign-off |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass; 99.4% lines and 98.2% branches, mutants 27 of 30 and 19 of 20 | sign-off |
 
 ### 8-lane part
 
-These figures come from release 1.4's sign-off run (commit 1eb4797), which rebuilt array8 run
-001 exactly, from `make checks8` in that run and from the hold accounting on the same layouts.
+These figures come from release 1.5's sign-off run (commit 6852d0c), which rebuilt array8 run
+002 exactly, from `make checks8` in that run and from the hold accounting on the same layouts.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -126,19 +143,19 @@ These figures come from release 1.4's sign-off run (commit 1eb4797), which rebui
 | project scripts | all pass | 10 of 10 pass, the register map script included | `make checks8` |
 | throughput | 400 symbols per cycle | 400 (workload run) | sign-off bench check |
 | latency | at most 12 cycles, fixed | 6 cycles for every block | sign-off bench check |
-| core clock | 941 ps at SS, hold also at FF | setup +38.2 ps at SS, hold +2.5 ps at FF, tiles by their views | sign-off |
-| flat timing | setup and hold met at SS and FF in both modes | setup +34.3 ps at SS, hold +2.5 ps at FF | flat timing script |
-| views against flat timing | within 10 ps on every tile boundary path | worst 2.9 ps over 45,696 pin slacks | model against flat script |
-| block insertion and skew | at most 595 ps, skew within 100 ps | 387.9 ps late-derated at SS, skew 35.4 ps | clock insertion script |
+| core clock | 941 ps at SS, hold also at FF | setup +110.7 ps at SS, hold +3.1 ps at FF, tiles by their views | sign-off |
+| flat timing | setup and hold met at SS and FF in both modes | setup +40.6 ps at SS, hold +2.1 ps at FF | flat timing script |
+| views against flat timing | within 10 ps on every tile boundary path | worst 3.1 ps over 45,696 pin slacks | model against flat script |
+| block insertion and skew | at most 595 ps, skew within 100 ps | 397.6 ps late-derated at SS, skew 45.6 ps | clock insertion script |
 | channels between tiles | at most 10 um | 5.94 um | floorplan (lane pitch 129.6 um) |
 | SLVT share | at most 32% | 0.25% of the top's cells (the trunk), 0% in the tile | SLVT share script |
-| static IR drop | 3% per rail (1% tile, 2% top) | top 1.27% (VSS), sum with the tile 1.80% (VDD) | sign-off, IR-drop sum script |
+| static IR drop | 3% per rail (1% tile, 2% top) | top 0.99% (VSS), sum with the tile 1.49% (VDD) | sign-off, IR-drop sum script |
 | scan shift | every chain | 16 chains of 1,873 to 1,883 flops | scan shift script |
 | four-state run | no control output unknown after reset | 0 unknown samples, 8 of 8 tiles | four-state script |
-| cells | about 5,500 of the top's own (limit 11,000) | 3,279 after synthesis, 11,319 routed | sign-off, flow reports |
-| hold buffers | | 554 in the top (497 east outputs, 57 scan), 5,802 with the tiles | hold accounting |
-| power | | 156.2 mW on the workload at TT | sign-off |
-| west-input hold on the shorter trunk | within the tile's 34 ps | no west input padded at the top; flat timing keeps at least 29.3 ps of hold on each of 3,208 west paths at FF | hold accounting |
+| cells | about 5,500 of the top's own (limit 11,000) | 3,278 after synthesis, 11,135 routed | sign-off, flow reports |
+| hold buffers | | 69 in the top (none on the east outputs, 68 scan), 4,677 with the tiles | hold accounting |
+| power | | 155.7 mW on the workload at TT | sign-off |
+| hold at the tile pins on the shorter trunk | within the tile's 34 ps (west) and 43 ps (east) | no west input and no east output padded at the top; flat timing keeps at least 28.3 ps of hold on each of 3,208 west paths at FF | hold accounting |
 
 The runs are in [runs/runs.rst](runs/runs.rst), with a record of each that decided something:
 release 1.4's in [runs/release_1_4_signoff.rst](runs/release_1_4_signoff.rst), release 1.3's
@@ -167,7 +184,8 @@ wanted; every result is rebuilt from committed files.
 | `make checks` | the project's own scripts: extraction against sign-off's, tile utilization, SLVT share, clock insertion, flat timing, model against flat timing, IR-drop sum, scan shift, four-state simulation, register map of the lanes without a tile |
 | `make checks8` | the same scripts at the 8-lane part, in `build/checks/dfe_array8` |
 | `make checks-selftest` | each of those scripts run on a bad input, which it must refuse |
-| `make hold-budget` | the hold buffers of both routed levels by stage, cell and interface, each stage's loss of hold slack, and the west inputs' hold requirement split into its parts |
+| `make hold-budget` | the hold buffers of both routed levels by stage, cell and interface, the east outputs' by lane, each stage's loss of hold slack, and the west inputs' hold requirement split into its parts |
+| `make east-hold` | what each top asks of every east output beyond the tile's own hold timing, by lane, mode and corner, split into its parts, by the flow's timer and by sign-off's |
 | `make signoff` | every level from the committed files to GDS, the ECO stage included, the sign-off command on each level, then `make checks` and `make checks8` |
 | `make handoff` | the set for chip integration in `build/handoff/` (views, layouts, netlists, parasitics and resolved constraints of the tile and both tops, with a manifest), read back against sign-off's slacks (`make handoff-check-selftest` shows the check refusing bad constraints) |
 | `make ci` | the CI steps: lock, design, bench, coverage and mutants of every level, the array bench on the 8-lane top in the simulator with its two refusals, the tile's flow with its checks and equivalence, both tops through placement, early sign-off of every level |
