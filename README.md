@@ -194,8 +194,8 @@ wanted; every result is rebuilt from committed files.
 | `signoff run signoff/dfe_array8.toml` | the 8-lane part's whole sign-off run (37 minutes at 6 jobs in release 1.4's run, with its mutant check) |
 
 The test command is `bash .ci/run`, which installs what it needs and runs `make ci` (19
-minutes in a clean clone of commit 1eb4797 with an empty HOME on 15 cores, beside release
-1.4's sign-off run, `ci: 14 passed, 0 failed`). The function steps run beside the flow steps,
+minutes in a clean clone of commit 6852d0c with an empty HOME on 15 cores, beside release
+1.5's sign-off run, `ci: 14 passed, 0 failed`). The function steps run beside the flow steps,
 at thread and job counts that fit the machine together, and the 16-lane top's function step
 follows the flow steps beside the part's.
 
