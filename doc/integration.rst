@@ -230,9 +230,11 @@ Resets
 ------
 
 Both resets are asynchronous at the pins and pass two synchronizer stages in their own domain.
-Either may be asserted and released at any time, in either order, but both clocks must run
-while it is low. Sign-off bounds each reset pin to the first synchronizer stage within one
-period of its domain, outside delay included, with no hold check.
+Either may be asserted and released at any time, but both clocks must run while it is low, and
+after power-up ``reg_rst_n`` must have been low for its minimum length before ``core_rst_n`` is
+released (both held low from power-on meets it). Outside a reset either clock may stop; a
+transfer waits until both run. Sign-off bounds each reset pin to the first synchronizer stage
+within one period of its domain, outside delay included, with no hold check.
 
 ==============  ==========================  ======================================================
 reset           minimum length              effect and order

@@ -33,7 +33,7 @@ All ports are on ``clk``. Widths are in bits.
 =====================  =====  ======  =======================================================
 port                   width  dir     function
 =====================  =====  ======  =======================================================
-``clk``                1      in      core clock, 941 ps
+``clk``                1      in      core clock, 941 ps or slower
 ``ffe_valid``          1      in      block valid
 ``ffe_data``           400    in      50 samples
 ``fec_valid``          1      out     decision block valid
@@ -67,7 +67,7 @@ stitched in the layout.
 Array ports
 -----------
 
-``LANES`` is a parameter of ``dfe_array`` (16 here, at most 16). Lane k uses
+``LANES`` is a parameter of ``dfe_array`` (16 here; 4 to 16). Lane k uses
 ``ffe_data[400*k+399:400*k]``, ``ffe_valid[k]``, ``fec_data[100*k+99:100*k]`` and ``fec_valid[k]``,
 which reach tile ``g_lane[k].u_lane`` unregistered.
 
@@ -78,8 +78,9 @@ holds for it with ``LANES`` at 8. Its ``ID`` register reads 0x0000_1608.
 =====================  ===========  ======  ==================================================
 port                   width        dir     function
 =====================  ===========  ======  ==================================================
-``clk``                1            in      core clock, 941 ps
-``reg_clk``            1            in      register port clock, 4 ns, asynchronous to ``clk``
+``clk``                1            in      core clock, 941 ps or slower
+``reg_clk``            1            in      register port clock, 4 ns and no slower,
+                                            asynchronous to ``clk``
 ``core_rst_n``         1            in      core reset, asynchronous, active low
 ``reg_rst_n``          1            in      register port reset, asynchronous, active low
 ``ffe_valid``          LANES        in      block valid of each lane
@@ -160,7 +161,9 @@ address  name            kind  fields                                           
 =======  ==============  ====  =====================================================  ==========
 0x00     ``ADAPT_CTRL``  RW    [0] enable, [6:4] step                                 0
 0x01     ``ERR_LIMIT``   RW    [7:0] error limit, unsigned                            40
-0x02     ``STATUS``      RO    [1:0] state s, [25:16] margin count of the frame       0
+0x02     ``STATUS``      RO    [1:0] state s, [25:16] margin events that the tile's   0
+                               next report will carry, counted up to the cycle
+                               before the read
 0x10+j   ``ACC[j]``      RW    [15:0] accumulator of entry j = 4*p + c                see below
 =======  ==============  ====  =====================================================  ==========
 
@@ -218,7 +221,7 @@ the cycle in which it accepts the request, and a change of the fields after that
 change the transfer. This holds also when a core reset makes the core side perform the transfer
 after the reset. The port accepts a request in the first cycle in which ``reg_req`` is high and
 both sides are idle. A request raised after an acknowledged transfer, with no reset asserted
-since that transfer's ``reg_ack`` rose, is therefore accepted in its first cycle.
+since the port accepted that transfer, is therefore accepted in its first cycle.
 
 Address map:
 
@@ -272,6 +275,11 @@ cycle in which the count equals the acquisition length it enters track (so after
 plus one cycles) and writes lane L again. That write waits for the chain like any other. A
 length written below the running count is reached only after the count wraps.
 
+Acquisition from the reset table is specified for channels in which every level, after every
+previous level, lies on its own side of the reset thresholds (-64, 0 and 64). For other
+channels the host writes an estimate of the references into ``ACC`` before it starts
+acquisition.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -285,8 +293,8 @@ sequencer's own write for lane L is pending       replaced by the host's, which 
                                                   state
 sequencer enters track while its previous write   the lane receives both writes in order; the
 is on the chain                                   last carries track
-host write to ``SEQ_CTRL[L]`` in the cycle of     the host's state stands
-an acquire-to-track change
+host write to ``SEQ_CTRL[L]`` in the cycle of     the host's state stands and no further write
+an acquire-to-track change                        is sent for the change
 host clear of ``ERR_COUNT[L]`` in the cycle       the counter takes the report's count: no
 that a report of lane L arrives                   event is lost
 register write to ``ACC[j]`` in the cycle of a    the write stands; the update of entry j is
@@ -321,8 +329,10 @@ reset           minimum length                effect
                                               port: ``reg_ack`` and ``reg_rdata`` go to 0
 ==============  ============================  ================================================
 
-Both clocks must run during a reset. The register port raises no ``reg_ack`` while the core
-domain or any tile is in reset: a request waits until ``LANES + 4`` cycles after the core side
+Both clocks must run during a reset. Outside a reset either clock may stop; a transfer waits
+until both run. After power-up, ``reg_rst_n`` must have been low for its minimum length before
+``core_rst_n`` is released (both held low from power-on meets it). The register port takes no
+request while the core domain or any tile is in reset: a request waits until ``LANES + 4`` cycles after the core side
 leaves reset, which covers the reset's passage along the whole chain.
 
 A reset of one domain alone:

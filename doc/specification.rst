@@ -195,7 +195,8 @@ In the grant cycle q:
 Lane L's response is on the top's ``rsp_in`` in cycle q + 3 + 2L, and the master completes the
 transfer at the end of that cycle. A sequencer enters track at the end of a cycle in which it is
 in acquire with its count equal to the acquisition length; this sets its pending write, also in
-its grant cycle. A host clear of ``ERR_COUNT[L]`` is applied at the end of its grant cycle.
+its own grant cycle, but not in the grant cycle of a host write to ``SEQ_CTRL[L]``. A host clear
+of ``ERR_COUNT[L]`` is applied at the end of its grant cycle.
 
 Core reset and readiness
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -564,8 +565,9 @@ reset travels the chain after the pin has risen. A transfer in flight is covered
 in which the reset takes effect, at least 6 cycles before the pin's rise: the core side's
 completion is last visible then, and it takes no request until 20 cycles (18.8 ns) later. The
 ``reg_clk`` side needs at most three of its cycles (12 ns) to withdraw ``xreq`` and the
-``clk`` side's synchronizer up to three ``clk`` cycles (2.8 ns) to see it, 14.8 ns in all. The
-margin holds for any ``LANES`` of 4 or more.
+``clk`` side's synchronizer up to three ``clk`` cycles (2.8 ns) to see it, 14.8 ns in all. At
+these periods, which the interface manual's port tables make limits, the margin holds for any
+``LANES`` of 4 or more.
 
 Register map. The map keeps its 16-bit layout. The lane field still spans lanes 0 to 31, and
 the addresses of lanes 8 to 31 read 0 and ignore writes, as those of lanes 16 to 31 do in the

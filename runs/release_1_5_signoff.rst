@@ -31,9 +31,12 @@ eight faults (design review, Fifth review).
 Verdict lines
 -------------
 
-Release 1.5 is signed off. All three levels gave SIGNOFF PASS, every project script passed at
-both tops (``checks: 10 passed, 0 failed`` twice, the register map script included), and the
-hand-off read back 72 of 72 slacks within 1 ps of sign-off.LINES
+The run's verdict and per-check lines were not copied into this record while its build folder
+stood, and that folder was lost with the machine that ran it, so they cannot be given here.
+What was recorded from them before that is the three verdicts with their counts, ``SIGNOFF PASS
+dfe_lane: 28 passed``, ``SIGNOFF PASS dfe_array: 30 passed`` and ``SIGNOFF PASS dfe_array8: 30
+passed``, and the record check's ``17 of 17``. Release 1.6's run, which signs off
+the same tile and the tops' new layouts, carries its own lines in its record.
 
 Project scripts
 ---------------
