@@ -28,6 +28,14 @@ sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) > $(3)
 # warnings that a constraint names nothing or does nothing
 SYNTH_UNMATCHED = \[SDC-002\]
 PNR_UNMATCHED = STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471
+# warnings that the tree builder could not keep a limit on skew, slew or load that it was
+# given: it then builds to other limits of its own (CTS-0906: to the least slew that the cells
+# allow; the text: to a multiple of the limits), or the tree ends over -max_skew (CTS-0929),
+# over -max_sink_slew on the wires (CTS-0972), or with clock pins of blocks over their slew
+# limit (CTS-0989)
+PNR_TREE_UNKEPT = CTS-0906|CTS-0929|CTS-0972|CTS-0989|cannot keep the limits
+# the tree builder's summary of each tree that it built
+PNR_TREE_BUILT = CTS-0901
 
 include tools/equiv.mk
 
