@@ -21,6 +21,14 @@ define no_unmatched
 	@if grep -n -E '$(2)' $(1); then echo "$(1): a constraint names nothing"; exit 1; fi
 endef
 
+# A clock tree stage fails where the tree builder says that it could not keep a limit that the
+# stage gave it; the log must exist and hold the builder's run.
+define tree_limits_kept
+	@test -s $(1) || { echo "$(1): no log of the clock tree stage"; exit 1; }
+	@grep -q -E '$(PNR_TREE_BUILT)' $(1) || { echo "$(1): the tree builder's summary is missing"; exit 1; }
+	@if grep -n -E '$(PNR_TREE_UNKEPT)' $(1); then echo "$(1): the tree builder did not keep a limit that it was given"; exit 1; fi
+endef
+
 # lane tile
 LANE_BUILD ?= build/dfe_lane
 LANE_LOGS = $(LANE_BUILD)/logs
@@ -208,6 +216,7 @@ $(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/4_cts.sha
 	@echo "lane: clock tree"
 	@$(lane_env) $(call pnr_run,flow/lane/4_cts.tcl,$(LANE_LOGS)/4_cts.log)
 	$(call no_unmatched,$(LANE_LOGS)/4_cts.log,$(PNR_UNMATCHED))
+	$(call tree_limits_kept,$(LANE_LOGS)/4_cts.log)
 	@cat $(LANE_BUILD)/reports/4_cts.txt
 
 # global and detailed routing, fill

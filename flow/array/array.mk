@@ -118,6 +118,7 @@ $(ARRAY_BUILD)/4_cts.sha: $(ARRAY_BUILD)/3_place.odb FORCE
 $(ARRAY_BUILD)/4_cts.odb: $(ARRAY_BUILD)/4_cts.sha
 	$(array_env) $(call pnr_run,flow/array/clock_tree.tcl,$(ARRAY_LOGS)/4_cts.log)
 	$(call no_unmatched,$(ARRAY_LOGS)/4_cts.log,$(PNR_UNMATCHED))
+	$(call tree_limits_kept,$(ARRAY_LOGS)/4_cts.log)
 	@cat $(ARRAY_BUILD)/reports/4_cts_clock.txt $(ARRAY_BUILD)/reports/4_cts_slack.txt
 
 # global and detailed routing, fill
