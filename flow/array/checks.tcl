@@ -223,3 +223,26 @@ proc check_port_buffers {} {
     }
     puts "check: every port meets buffers alone"
 }
+
+# The clock tree keeps the sink slew limit that it was given: the slowest edge at a register's
+# clock pin of the top's own logic, over the corners loaded and on the current parasitics, is
+# at most the limit. Tile clock pins are left to the tiles' own timing.
+proc check_sink_slew {limit} {
+    set worst 0.0
+    set name ""
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} continue
+        incr count
+        foreach edge {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $edge]
+            if {$slew > $worst} { set worst $slew; set name [get_full_name $pin] }
+        }
+    }
+    if {$count == 0} { error "check: no register clock pins to judge the sink slew on" }
+    puts [format "check: sink slew at most %.1f ps over %d register clock pins (limit %s ps), at %s" \
+        $worst $count $limit $name]
+    if {$worst > $limit} {
+        error [format "check: the clock tree breaks its sink slew limit: %.1f ps at %s, limit %s ps" $worst $name $limit]
+    }
+}

@@ -22,7 +22,7 @@ fix_trunk
 buffer_gated_clocks $gate_buffer
 detailed_placement
 clock_tree_synthesis -clk_nets [list [$tap getName] reg_clk] -max_skew $strip_max_skew \
-    -max_sink_slew $clock_sink_slew -buf_list $tree_buffers
+    -max_sink_slew $clock_sink_slew -sink_clustering_size $clock_leaf_fanout -buf_list $tree_buffers
 report_cts -out_file $reports/4_cts_builder.txt
 detailed_placement
 
@@ -32,6 +32,7 @@ detailed_placement
 global_route
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
+check_sink_slew $clock_sink_slew
 set ::flow_setup_corner [lindex $repair_corners 0]
 read_sdc_strictly $constraints
 balance_strip [lindex $repair_corners end]

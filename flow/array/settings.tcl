@@ -83,13 +83,18 @@ set trunk_rule {-spacing {M2:M5 0.3 M7 0.096}}
 set strip_branch_lanes 8
 set strip_arm_extra -1
 set clock_layers M6-M7
-# The tree builder takes its skew and slew limits in ns. A slew of 75 ps at SS keeps the
-# clock pins under 60 ps at TT. With BUFx8 as the smallest buffer the strip's tree came a
-# level deeper, its latest flop at 595.7 ps late at SS against the 595 ps cap, and from
-# BUFx12f up at 589.2 ps (array run 006).
+# The tree builder takes its limits in the libraries' time unit, ps, as every time of these
+# settings is. Its skew limit of 20 ps leaves it no skew on purpose, so it builds balanced
+# trees. The strip's rows leave the tree no room, so its leaf buffers stand in the margins
+# beside the strip, up to 70 um from their flops. With the sink slew limit alone (75 ps) the
+# leaves took up to 37 flops each and reached 74 ps at TT, over sign-off's 60 ps; with at most
+# 8 flops a leaf and a limit of 40 ps at SS, every register clock pin of the top is within the
+# limit on the clock tree stage's global routes and within 30 ps at TT once extracted (array
+# run 008). The clock tree stage checks the limit.
 set tree_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set strip_max_skew 0.020
-set clock_sink_slew 0.075
+set strip_max_skew 20
+set clock_sink_slew 40
+set clock_leaf_fanout 8
 set strip_delay_buffer BUFx4_ASAP7_75t_L
 # A delay buffer goes in only where the strip is short by more than this, about half the
 # buffer's delay at FF.
