@@ -1,19 +1,19 @@
 name,figure,value
 dfe_array,bench_latency_cycles,6
 dfe_array,bench_symbols_per_cycle,800
-dfe_array,cell_area_um2,1971.92
+dfe_array,cell_area_um2,1899.91
 dfe_array,core_area_um2,173411
 dfe_array,die_area_um2,173455
 dfe_array,excepted_endpoints,258
 dfe_array,exceptions,26
-dfe_array,hold_slack_ns,0.002681
-dfe_array,max_delays_ns,31.3889
+dfe_array,hold_slack_ns,0.002226
+dfe_array,max_delays_ns,31.1165
 dfe_array,period_ns,0.941
 dfe_array,power_mw,311.854
-dfe_array,setup_slack_ns,0.051924
+dfe_array,setup_slack_ns,0.08184
 dfe_array,synth_cells,5384
 dfe_array,timed_endpoints,24116
-dfe_array,wire_length_um,182561
+dfe_array,wire_length_um,178549
 dfe_array8,bench_latency_cycles,6
 dfe_array8,bench_symbols_per_cycle,400
 dfe_array8,cell_area_um2,1173.4
