@@ -15,7 +15,9 @@ off all three, the 8-lane part included. Release 1.5's run (Runs, release 1.5 si
 built new layouts of all three levels (lane run 008, array run 007, array8 run 002), in which
 the tile takes the east outputs' hold up to 43 ps at its pins. The neighbours' windows, the hold
 at the tile pins, power and IR drop below come from that run; a figure that names an earlier
-run is that run's.
+run is that run's. The tops' clock trees below the trunk were built to their skew and slew
+limits after release 1.5 (Runs, array run 008); those new layouts of both tops are not signed
+off yet and are not in this hand-off set, so every figure here remains release 1.5's.
 
 Hand-off set
 ------------

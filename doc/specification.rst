@@ -258,8 +258,8 @@ in array runs 003 and 004, and 5,431 against the views written on sign-off's ext
 array run 006 has 21,459 cells, among them the port buffers of every ``ffe_*`` and ``fec_*``
 pin, 2,705 hold buffers (2,608 on the east outputs; section Timing budgets) and the clock
 trees. Release 1.1's top had 28,169, with 9,506 hold buffers, most of them on the west inputs.
-Against lane run 008's views synthesis gave 5,384 cells, and the routed top of array run 007
-has 18,926, with 793 hold buffers, 664 of them on the east outputs of lanes 8 to 15.
+Against lane run 008's views synthesis gave 5,384 cells, and the routed top of array run 008
+has 18,264, with 133 hold buffers, none of them on the east outputs.
 
 The counts by unit come from a synthesis with each unit kept as a module of its own, which stops
 optimization across their borders and costs 217 cells. It was run at commit 385c954 (RTL of
@@ -304,14 +304,20 @@ its width, so a wider trunk gains nothing there, while the flow's estimates halv
 resistance of a 160 nm trunk and saw the tiles' registers 40 ps earlier at FF than sign-off did;
 at the default width the estimates after the tree and the final extraction agree within a few
 ps. The trunk stands in
-a column of the west margin, clear of the M7 power straps (pitch 10.944 um, offset 9.6 um). Budget at SS: the tile pins
-at 356 ps and the tile's registers at 494 ps nominal, 589.2 ps late-derated at the latest sink,
-a flop of the strip, against the 595 ps cap (the project's clock insertion script, array run
-006); tile 159.1 ps late-derated against its 250 ps cap. The strip's tree is built from
-BUFx12f up: from BUFx8 up it came a level deeper and its latest flop at 595.7 ps. The top matches the 16 tile pins within 20 ps and the tile's spread
-stays under 80 ps. The strip's flops, which no tile pin leads to, come later than the tiles'
-registers (see below), so the skew across the block is measured over every flop, strip
-included, by the project's clock insertion script: 73.1 ps against 100 ps (array run 006).
+a column of the west margin, clear of the M7 power straps (pitch 10.944 um, offset 9.6 um).
+
+Below the trunk's tap in the strip, and for ``reg_clk``, the tree builder builds balanced
+trees within 20 ps of skew, from BUFx12f up, with at most 8 flops a leaf and a sink slew of at
+most 40 ps at SS. The strip's rows leave no room for clock cells, so the leaf buffers stand in
+the margins and the channel beside the strip, up to 70 um from their flops. Larger leaves, or
+BUFx8 leaves, broke the slew limit, and with up to 37 flops a leaf the clock pins reached
+74 ps at TT, over sign-off's 60 ps (array run 008). The clock tree stage checks the slew on
+its global routes. Budget at SS: the tile pins at 351 ps and the tile's registers at 488 ps
+nominal, 541.6 ps late-derated at the latest sink, a flop of the strip, against the 595 ps
+cap (the project's clock insertion script, array run 008); tile 156.6 ps
+late-derated against its 250 ps cap. The top matches the 16 tile pins within 20 ps and the
+tile's spread stays under 80 ps. The skew across the block is measured over every flop, strip
+included, by the project's clock insertion script: 36.6 ps against 100 ps (array run 008).
 
 The tile's port registers (west inputs, east outputs and the chain registers on both edges) are
 balanced as one group within 25 ps of their mean arrival at every corner, inside sign-off's 47 ps.
@@ -342,18 +348,17 @@ Flat timing itself counts the port budgets from the mean arrival over every flop
 tiles' registers dominate, while sign-off at the top counts them from the strip's flops. The
 strip's arm leaves the trunk at the branch of lanes 0 to 7 and runs down the west margin with
 three repeaters to a tap in the middle of the strip, where the tree builder takes over. The
-strip's flops come 28.3 ps after the tiles' registers at FF and 29.1 ps at SS (array run 006),
-most of it in the clock gate and its buffer on most of the strip's branches. With one repeater
-fewer, with one or two more, or leaving the trunk one repeater earlier, they came later
-still. The views are therefore lenient on the west inputs and strict on the east outputs by
-that offset. Neither needs an allowance at the top for it, since the tile takes the west
+strip's flops come 11.0 ps after the tiles' registers at FF and 3.4 ps before them at SS
+(array run 008). With one repeater more they came 0.9 ps earlier at FF for 8.1 ps more
+insertion, and with one fewer 12.4 ps later. At FF the views are therefore lenient on the west
+inputs and strict on the east outputs by that offset. Neither needs an allowance at the top for it, since the tile takes the west
 inputs' whole hold requirement and the east outputs' up to 43 ps, and the top pads the rest
 of the east outputs' (Timing budgets); the top's repair adds to the east outputs' hold
 what flat timing may ask beyond the views, the offset where the strip is the earlier and 4 ps
 for the views' error, which comes to nothing while the strip is the later. The top's
-estimates after the tree and on the global routes put the strip's flops 9.1 and 10.6 ps later
-than the final extraction does (release 1.4's 16-lane top), so that at FF the clock tree
-stage reads the east outputs' hold 4.6 to 44.7 ps worse than it ends, 8.6 ps at the median.
+estimates after the tree and on the global routes put the strip's flops 10.9 and 17.4 ps later
+at FF than the final extraction does, and the tiles' registers 6.2 and 5.4 ps later (array run
+008), so that those stages read the east outputs' hold worse than it ends.
 
 All timing of both levels, in the flow, in the project's checks and in sign-off, reads one
 extraction: the open extractor that sign-off runs, on the layout's DEF, with the kit's rules and
@@ -382,7 +387,7 @@ arrival, and the 8 ps hold uncertainty applies at both levels.
 path                    array pins   tile pins      derivation
 ======================  ===========  =============  ==================================================
 west input              0 ps         -34 ps         the tile takes the whole requirement, see below
-east output             0 ps         -43 ps         the part's whole requirement, see below
+east output             0 ps         -43 ps         neither top pads an east bit, see below
 chain input and output  n/a          0 ps           hops are closed at the top through the models
 ======================  ===========  =============  ==================================================
 
@@ -415,25 +420,25 @@ An east output's hold at the array counts from the reference register of its por
 flop of the strip, while the data leaves the tile's ``clk`` pin at the early arrival of the
 trunk. The tile's own timing counts from its own registers, so each top asks more of an east
 output than the tile sees. The difference in slack over the same bits, with the top's hold
-buffers taken out of its paths (``make east-hold``), splits into four parts. It was measured
-at every lane of both tops on release 1.4's layouts, in both modes at FF and SS, and is given
-here at the lane that asks most (ps, worst bit of that lane):
+buffers taken out of its paths (``make east-hold``), splits into four parts. It is measured
+at every lane of both tops, in both modes at FF and SS, and given here on array run 008 and
+array8 run 003 at the lane that asks most (ps, worst bit of that lane):
 
 ==========================================  ===========  ===========  ===========  ===========
 part                                        16 lanes FF  16 lanes SS  8 lanes FF   8 lanes SS
 ==========================================  ===========  ===========  ===========  ===========
-reference after the lane's registers        32.5         26.5         15.6         1.8
-derates on the reference and the trunk      46.2         60.5         31.8         42.8
-the top's port buffer and wire              -18.1        -33.9        -17.5        -35.5
-views against the tile's own timing         6.5          10.9         6.3          11.7
-what the top asks of the tile pin           67.1         64.0         36.2         20.8
+reference after the lane's registers        17.7         -3.9         3.3          -10.8
+derates on the reference and the trunk      42.0         54.3         27.0         37.3
+the top's port buffer and wire              -18.5        -37.0        -18.5        -37.1
+views against the tile's own timing         4.1          9.3          4.1          9.3
+what the top asks of the tile pin           45.3         22.7         15.8         -1.2
 ==========================================  ===========  ===========  ===========  ===========
 
 The first part is the strip's offset from the tiles' registers (Clocking) plus the lane's own
 place in the tiles' spread. The second is the 5% late derate on the reference and the 5%
 early derate on the 263 to 276 ps of trunk to the tile pin at FF, against the tile's own late
 derate on its reference. Lanes 0 to 7 of the 16-lane top share the strip's part of the trunk,
-take about 16 ps of common path credit for it and ask about 20 ps less. The views' part is
+take about 16 ps of common path credit for it and ask about 25 ps less. The views' part is
 mainly the tile's clock pin, which the tile alone drives through a buffer and the views do
 not. The lanes of one top differ by less than 8 ps at each half of the trunk, and the two
 modes ask the same.
@@ -441,8 +446,8 @@ modes ask the same.
 The table is the flow's timer's, which also runs the project's flat timing check. It takes a
 reference register's clock at its late arrival for a hold check. Sign-off's timer takes it at
 its early arrival, and picks another flop of the strip as the reference, so that it asks much
-less of the same bits: 12.3 ps at FF and nothing at SS on the 16-lane top, and nothing on the
-part (derates -6.7 ps against 46.2 at the 16-lane top's lane 15, FF). The share follows the
+less of the same bits: nothing of either top (-4.3 ps at the 16-lane top's FF, with derates of
+-6.1 ps against 42.0 at its lane 14). The share follows the
 stricter of the two, since the flow repairs against it and flat timing must meet it, and
 sign-off then sees that much more hold on the east outputs.
 
@@ -456,26 +461,18 @@ to 35 ps slower at FF than at the top, and the same measurement asked 96.6 ps at
 One tile serves both tops, and every delay cell that it takes costs 16 cells in the 16-lane top
 and 8 in the part. The tile therefore takes what its east output buffers can carry alone, and
 no more: its east outputs' earliest required time is 43 ps after the array's budget of 0, in
-both modes. That is the part's whole requirement, the 36.2 ps above, the 2 ps margin of the
-top's ECO and 4 ps for the rebuilt tile's clock tree (about twice the 2.3 ps by which the
-tile's insertion moved from lane run 006 to lane run 007), rounded up. On release 1.4's tile
+both modes. Against a share of 21 ps, the part's requirement above with the 2 ps margin of
+the top's ECO and 4 ps for a rebuilt tile's clock tree, 43 ps saves 1,491 hold buffers in the
+16-lane array and costs 303 in the part (array run 008). On release 1.4's tile
 an HB4 in place of the HB1 that drove most pins holds every east bit to 44 ps at FF with the
 2 ps margin, so the tile's east output buffers are the delay cells that their hold needs,
-sized with the west inputs' buffers once the tree stands. The part's top pads no east output.
-The 16-lane top asks more of lanes 8 to 15 (49.9 to 67.1 ps) and of a few bits of lanes 0 and
-1, and pads those bits at its own side of the tile pins.
-
-The tile could take the 16-lane top's whole requirement instead (74 ps: the 67.1 ps and the
-same margins), and neither top would pad an east output. But an HB4 adds only about 19 ps at
-FF to the HB1, so about 70 of the 101 bits would need one more delay cell in every tile, 560
-at the part against the 497 that its top padded. Built on one tile placement (array run 007),
-that share gave 1,237 hold buffers more than no share at 16 lanes and 851 more at 8 lanes,
-and the share of 43 ps 179 and 168 fewer. One value
-serves both corners, since FF asks the most, and the bits that the port buffers leave under
+sized with the west inputs' buffers once the tree stands. Neither top pads an east output:
+the 16-lane top's bits that ask up to 45.3 ps are held by the tile's surplus beyond its
+budget. One value serves both corners, since FF asks the most, and the bits that the port buffers leave under
 the tile's margins, at SS or after the final extraction, are padded by the tile's hold repair.
 
-The top's estimates before the final extraction put the strip's flops 9 to 11 ps too late
-(Clocking) and so read the east outputs' hold worse than it ends. The top's clock tree and
+The top's estimates before the final extraction put the strip's flops 11 to 17 ps too late
+at FF (Clocking) and so read the east outputs' hold worse than it ends. The top's clock tree and
 routing stages take 5 and 9 ps off the east outputs' hold: on release 1.4's tops at FF, 95%
 of the east ends gained at least 5.4 and 9.8 ps from those stages' estimates to the final
 extraction, and none less than 4.6 and 8.9 ps. An end that gains less is left to the ECO on
@@ -540,12 +537,13 @@ tile pins come near 210 ps nominal at SS and the latest sink, a flop of the stri
 late-derated (589.2 - 1.05 x 146), against the 595 ps cap. The strip holds fewer flops and
 clock gates (683 flip-flops and 19 gates at 8 lanes against 1,091 and 35), so the tree builder
 builds another tree, and the strip's offset from the tiles' registers, which sets the east
-outputs' hold allowance, is measured on the part's own tree. Array8 run 001 measured, on the
-flow's final extraction, the tile pins at 195.3 to 198.8 ps at SS, the latest sink at 387.9 ps
-late-derated, the strip's flops 10.0 ps after the tiles' registers at SS and 16.9 ps at FF, and
-a skew of 35.4 ps over every flop (clock insertion script). The port budgets count from the
-mean arrival at the part's own port registers at each corner, which sign-off put 177.3 ps
-earlier at SS and 137.5 ps earlier at FF than the 16-lane top's. The integration notes give it
+outputs' hold allowance, is measured on the part's own tree. Array8 run 003 measured, on the
+final extraction, the tile pins at 195.2 to 202.7 ps at SS, the latest sink at 385.7 ps
+late-derated, the strip's flops 4.2 ps before the tiles' registers at SS and 2.7 ps after them
+at FF, and their arrivals 36.1 ps apart over the strip and the tiles (the flow's final
+report). The port budgets count from the
+mean arrival at the part's own port registers at each corner, which release 1.5's sign-off
+put 177.3 ps earlier at SS and 137.5 ps earlier at FF than the 16-lane top's. The integration notes give it
 by corner.
 
 Power. The grid is the 16-lane top's (rails on M1 and M2, straps on M5 to M9, tiles joined from

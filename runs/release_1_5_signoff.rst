@@ -35,8 +35,8 @@ The run's verdict and per-check lines were not copied into this record while its
 stood, and that folder was lost with the machine that ran it, so they cannot be given here.
 What was recorded from them before that is the three verdicts with their counts, ``SIGNOFF PASS
 dfe_lane: 28 passed``, ``SIGNOFF PASS dfe_array: 30 passed`` and ``SIGNOFF PASS dfe_array8: 30
-passed``, and the record check's ``17 of 17``. Release 1.6's run, which signs off
-the same tile and the tops' new layouts, carries its own lines in its record.
+passed``, and the record check's ``17 of 17``. The sign-off runs of the tops' later layouts
+on the same tile carry their own lines in their record (runs/array_008_signoff.rst).
 
 Project scripts
 ---------------

@@ -18,7 +18,9 @@ end of the routed top (array run 007): the strip of the top's own logic, tiles 0
 and the clock trunk in the west margin. The narrow picture beside it shows the whole top from
 the same run, with the 16 tiles in a column above the strip, and the last one the 8-lane part's
 top (array8 run 002). The pictures come from release 1.5's run and are drawn from the routed
-layouts by `make lane-picture`, `make array-picture` and `make array8-picture`.
+layouts by `make lane-picture`, `make array-picture` and `make array8-picture`. The tops'
+pictures in doc/images are now those of array run 008 and array8 run 003 (section The top's
+clock trees after release 1.5), drawn from the working build.
 
 **Status: signed off, release 1.5: the 16-lane array and the 8-lane part.** Release 1.5's
 run, one `make signoff` from a fresh clone of commit 6852d0c with build/ empty, 6 threads and
@@ -42,6 +44,33 @@ file. signoff/pending is empty. What stays open:
 - The tile's hold buffers move by about 130 with its placement alone, so part of release
   1.5's fall in them comes from the placement, not from the east outputs' share.
 - The 16-lane top's static IR drop is 1.66% on VSS against its 2% share.
+- The flow at the head of main builds new layouts of both tops (next section), which are not
+  signed off yet.
+
+## The top's clock trees after release 1.5
+
+The top's settings gave the tree builder its skew and sink slew limits for the strip's tree and
+the `reg_clk` tree as 0.020 and 0.075, which it reads in ps, the libraries' unit, as every time
+of the flow is given. It warned that no tree could keep them and built the strip's tree six
+levels deep to the least slew that the cells allow, and release 1.5's tops were built that
+way. The flow now gives 20 ps of skew and 40 ps of sink slew at SS, with at most 8 flops a
+leaf, and the clock tree stage fails where the builder warns that it did not keep a limit that
+it was given, or where a register clock pin's slew on the stage's global routes exceeds the
+limit; on the old settings that stage failed. The new layouts are array run 008 and array8 run
+003 on release 1.5's tile (lane run 008, rebuilt byte for byte). On them the block's insertion
+fell from 589.6 to 541.6 ps and its skew from 74.1 to 36.6 ps at the 16-lane top (clock
+insertion script), the strip's flops come 11.0 ps after the tiles' registers at FF against
+25.0 ps, neither top pads an east output, and hold buffers fell from 10,009 to 9,349 in the
+16-lane array (4,677 to 4,680 in the part). The worst register clock pin reads 29.9 and
+34.1 ps at TT against sign-off's 60 ps. The builds, the choices measured again (smallest tree
+buffer, the strip's arm, the balancing step, the east outputs' share) and the figures before
+and after are in [runs/array_008_tree_limits.rst](runs/array_008_tree_limits.rst).
+
+Sign-off of the new layouts is not complete. The 16-lane top's run with `--record` passed 28
+checks and failed `levels` alone: no whole sign-off run of the tile had judged its GDS on
+this machine when the top's run ended, since the tile's run came after it
+(runs/array_008_signoff.rst, which gives the part's run and the project scripts too). Release 1.5 stays the signed-off release and its hand-off set the one
+that the integration notes describe.
 
 ## Release 1.5
 
