@@ -42,9 +42,9 @@ set_input_delay {*}$outside -min -34 $west_inputs
 set_output_delay {*}$outside -max 465 $east_outputs
 # The tile also takes the east outputs' hold requirement at the array's pins, as far as its
 # port buffers carry it as delay cells: the 8-lane part's whole, and the 16-lane top's but for
-# lanes 8 to 15, which that top pads beyond it. The array counts it from the strip's flops,
-# which come after the tiles' registers, and launches from the tile pins' early-derated clock
-# (the specification's timing budgets).
+# a few ps on some bits of lanes 8 to 15, which the tile's surplus covers. The array counts it
+# from the strip's flops, which come after the tiles' registers at FF, and launches from the
+# tile pins' early-derated clock (the specification's timing budgets).
 set_output_delay {*}$outside -min -43 $east_outputs
 
 set_input_delay {*}$outside -max 470 $chain_inputs

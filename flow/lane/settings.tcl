@@ -93,6 +93,8 @@ set port_buffer BUFx2_ASAP7_75t_L
 
 # clock tree
 # The tree is estimated on M5 rather than the platform's clock value, which is close to M2.
+# Every time of these settings is in ps, the libraries' time unit; the tree builder's skew
+# limit too.
 set clock_wire_layer M5
 set clock_max_skew 40
 # registers of these ports are reported as one group
