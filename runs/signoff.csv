@@ -16,19 +16,19 @@ dfe_array,timed_endpoints,24116
 dfe_array,wire_length_um,178549
 dfe_array8,bench_latency_cycles,6
 dfe_array8,bench_symbols_per_cycle,400
-dfe_array8,cell_area_um2,1173.4
+dfe_array8,cell_area_um2,1123.87
 dfe_array8,core_area_um2,88366.6
 dfe_array8,die_area_um2,88410.9
 dfe_array8,excepted_endpoints,258
 dfe_array8,exceptions,26
-dfe_array8,hold_slack_ns,0.003059
-dfe_array8,max_delays_ns,30.9201
+dfe_array8,hold_slack_ns,0.00543
+dfe_array8,max_delays_ns,30.7743
 dfe_array8,period_ns,0.941
 dfe_array8,power_mw,156.199
-dfe_array8,setup_slack_ns,0.110711
+dfe_array8,setup_slack_ns,0.043046
 dfe_array8,synth_cells,3278
 dfe_array8,timed_endpoints,12596
-dfe_array8,wire_length_um,111937
+dfe_array8,wire_length_um,108748
 dfe_lane,bench_latency_cycles,6
 dfe_lane,bench_symbols_per_cycle,50
 dfe_lane,cell_area_um2,3706.34

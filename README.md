@@ -61,16 +61,20 @@ limit; on the old settings that stage failed. The new layouts are array run 008 
 fell from 589.6 to 541.6 ps and its skew from 74.1 to 36.6 ps at the 16-lane top (clock
 insertion script), the strip's flops come 11.0 ps after the tiles' registers at FF against
 25.0 ps, neither top pads an east output, and hold buffers fell from 10,009 to 9,349 in the
-16-lane array (4,677 to 4,680 in the part). The worst register clock pin reads 29.9 and
+16-lane array (4,680 in the part, against 4,677). The worst register clock pin reads 29.9 and
 34.1 ps at TT against sign-off's 60 ps. The builds, the choices measured again (smallest tree
 buffer, the strip's arm, the balancing step, the east outputs' share) and the figures before
 and after are in [runs/array_008_tree_limits.rst](runs/array_008_tree_limits.rst).
 
 Sign-off of the new layouts is not complete. The 16-lane top's run with `--record` passed 28
 checks and failed `levels` alone: no whole sign-off run of the tile had judged its GDS on
-this machine when the top's run ended, since the tile's run came after it
-(runs/array_008_signoff.rst, which gives the part's run and the project scripts too). Release 1.5 stays the signed-off release and its hand-off set the one
-that the integration notes describe.
+this machine when the top's run ended, since the tile's run came after it. The tile's whole
+run then gave `SIGNOFF PASS dfe_lane: 28 passed`, and `make checks` passed 10 of 10 on the new
+16-lane layouts. The part's run also passed 28 checks and failed `levels` alone, with setup at
++43.0 ps against release 1.5's +110.7 ps, on a path from tile 0's report output into an error
+counter behind a clock gate that the shallower tree clocks earliest. The record of these runs is
+[runs/array_008_signoff.rst](runs/array_008_signoff.rst). Release 1.5 stays the signed-off
+release, and its hand-off set is the one that the integration notes describe.
 
 ## Release 1.5
 
@@ -222,9 +226,10 @@ wanted; every result is rebuilt from committed files.
 | `signoff run signoff/dfe_array.toml` | the top's whole sign-off run (57 minutes at 6 jobs in release 1.3's run, most of it DRC) |
 | `signoff run signoff/dfe_array8.toml` | the 8-lane part's whole sign-off run (37 minutes at 6 jobs in release 1.4's run, with its mutant check) |
 
-The test command is `bash .ci/run`, which installs what it needs and runs `make ci` (19
-minutes in a clean clone of commit 6852d0c with an empty HOME on 15 cores, beside release
-1.5's sign-off run, `ci: 14 passed, 0 failed`). The function steps run beside the flow steps,
+The test command is `bash .ci/run`, which installs what it needs and runs `make ci` (37
+minutes in a clean clone of commit aac02de with the tile's comment change of commit e0bfbec,
+whose flow, constraints and scripts are those of the head, with an empty HOME on 15 cores
+beside two sign-off runs, `ci: 14 passed, 0 failed`). The function steps run beside the flow steps,
 at thread and job counts that fit the machine together, and the 16-lane top's function step
 follows the flow steps beside the part's.
 
