@@ -9,7 +9,7 @@ dfe_array,exceptions,26
 dfe_array,hold_slack_ns,0.002226
 dfe_array,max_delays_ns,31.1165
 dfe_array,period_ns,0.941
-dfe_array,power_mw,311.854
+dfe_array,power_mw,310.036
 dfe_array,setup_slack_ns,0.08184
 dfe_array,synth_cells,5384
 dfe_array,timed_endpoints,24116
@@ -24,7 +24,7 @@ dfe_array8,exceptions,26
 dfe_array8,hold_slack_ns,0.00543
 dfe_array8,max_delays_ns,30.7743
 dfe_array8,period_ns,0.941
-dfe_array8,power_mw,156.199
+dfe_array8,power_mw,155.226
 dfe_array8,setup_slack_ns,0.043046
 dfe_array8,synth_cells,3278
 dfe_array8,timed_endpoints,12596
