@@ -26,6 +26,7 @@ array 007   dfe_array   routed      +51.7      0          +2.7 (FF)   0         
 array8 002  dfe_array8  routed      +110.2     0          +3.1 (FF)   0         0     11,135 cells, 69 hold buffers, no east output padded
 array 008   dfe_array   routed      +81.7      0          +2.2 (FF)   0         0     18,264 cells, 133 hold buffers (none east); trees to their limits
 array8 003  dfe_array8  routed      +39.3      0          +5.4 (FF)   0         0     10,720 cells, 72 hold buffers (none east); trees to their limits
+rel 1.6     all three   signed off  +41.4      0          +2.1 (FF)   0         0     lane 008, array 008 and array8 003 rebuilt; SIGNOFF PASS at every level
 ==========  ==========  ==========  =========  =========  ==========  ========  ====  ============================================
 
 Release 1.3's run (runs/release_1_3_signoff.rst) rebuilt lane 007, array 006 and array8 001
@@ -36,5 +37,8 @@ setup and hold of the three levels (the part's). Lane 008, array 007 and array8 
 tile part of the east outputs' hold (runs/array_007_east_hold.rst), with the flow's final
 figures; release 1.5's run (runs/release_1_5_signoff.rst, commit 6852d0c) rebuilt them exactly
 and signed off all three levels (SIGNOFF PASS). Array 008 and array8 003 build the top's clock trees to their skew
-and slew limits (runs/array_008_tree_limits.rst) on lane 008; their sign-off runs are in
-runs/array_008_signoff.rst.
+and slew limits (runs/array_008_tree_limits.rst) on lane 008; their first sign-off runs are
+in runs/array_008_signoff.rst, and release 1.6's run (runs/release_1_6_signoff.rst, commit
+195684e) rebuilt lane 008, array 008 and array8 003 exactly and signed off all three levels
+(SIGNOFF PASS). Its row gives the worst sign-off setup and hold of the three levels, both the
+tile's; the flow's figures of each layout are in its own row.
