@@ -13,11 +13,12 @@ to release 1.2's and handed off all three levels, the 8-lane part among them. Re
 (Runs, release 1.4 sign-off run) rebuilt all three levels identical to release 1.3's and signed
 off all three, the 8-lane part included. Release 1.5's run (Runs, release 1.5 sign-off run)
 built new layouts of all three levels (lane run 008, array run 007, array8 run 002), in which
-the tile takes the east outputs' hold up to 43 ps at its pins. The neighbours' windows, the hold
-at the tile pins, power and IR drop below come from that run; a figure that names an earlier
-run is that run's. The tops' clock trees below the trunk were built to their skew and slew
-limits after release 1.5 (Runs, array run 008); those new layouts of both tops are not signed
-off yet and are not in this hand-off set, so every figure here remains release 1.5's.
+the tile takes the east outputs' hold up to 43 ps at its pins. Release 1.6's run (Runs,
+release 1.6 sign-off run) built new layouts of both tops on the same tile (lane run 008, array
+run 008, array8 run 003), whose clock trees below the trunk are built to their skew and slew
+limits, and signed off all three levels. The neighbours' windows, the reference arrivals, the
+hold at the tile pins, power and IR drop below come from that run; a figure that names an
+earlier run is that run's.
 
 Hand-off set
 ------------
@@ -188,16 +189,17 @@ Clocks and the neighbours' window
 ``clk`` and ``reg_clk`` are asynchronous, and every crossing between them is inside the top.
 In ``shift`` both clock pins are driven from one tester clock at 10 ns with ``scan_en`` high.
 Every port budget counts from the mean arrival of its clock at the top's own registers, taken
-at one reference register at each corner (array run 005, headers of the resolved constraints).
+at one reference register at each corner (release 1.6 run, headers of the resolved
+constraints):
 
 =========  ===========  ===========  ===========  ===========================================
 clock      SS           TT           FF           reference register
 =========  ===========  ===========  ===========  ===========================================
-clk        503.5 ps     415.1 ps     367.8 ps     ``count`` flops of ``g_error_counter[0]``
-                                                  (SS, TT), ``u_chain_master.req_wdata[24]``
-                                                  (FF)
-reg_clk    242.3 ps     178.5 ps     142.9 ps     ``hold_wdata`` flops of ``u_register_port``
-                                                  (SS, TT), its idle synchronizer (FF)
+clk        484.6 ps     401.3 ps     357.6 ps     ``count`` flops of ``g_sequencer[11]`` (SS),
+                                                  ``g_error_counter[5]`` (TT) and
+                                                  ``g_error_counter[3]`` (FF)
+reg_clk    132.6 ps     96.8 ps      77.1 ps      ``hold_addr`` flops of ``u_register_port``
+                                                  (SS, FF), its ``reg_rdata[1]`` (TT)
 =========  ===========  ===========  ===========  ===========================================
 
 The FFE must present ``ffe_*`` between 0 and 375 ps after the ``clk`` edge at that reference,
@@ -206,27 +208,30 @@ with 30 ps setup and 8 ps hold uncertainty and 5% derates on top. The worst slac
 array's west inputs and to its east outputs give the window in which the neighbours' register
 clocks may land around the reference, provided their own sides use their budgets exactly. The
 hand-off check prints them in ``func`` at each corner, read back from the set with sign-off's
-extraction (release 1.5 run):
+extraction (release 1.6 run):
 
 =========================  ================  ==============  ==============  ==============
 neighbour                  limit             SS              TT              FF
 =========================  ================  ==============  ==============  ==============
-FFE clock, earlier         west input hold   69.8 ps         47.6 ps         34.1 ps
-FFE clock, later           west input setup  187.8 ps        283.1 ps        331.8 ps
-FEC clock, earlier         east output       199.2 ps        296.9 ps        354.2 ps
+FFE clock, earlier         west input hold   40.0 ps         25.7 ps         18.2 ps
+FFE clock, later           west input setup  217.5 ps        303.7 ps        346.1 ps
+FEC clock, earlier         east output       198.4 ps        295.7 ps        352.6 ps
                            setup
-FEC clock, later           east output hold  131.0 ps        81.9 ps         53.1 ps
+FEC clock, later           east output hold  151.7 ps        94.9 ps         60.1 ps
 =========================  ================  ==============  ==============  ==============
 
-The binding figures are at FF, where the FFE's clock may be at most 34.1 ps early and
-the FEC's at most 53.1 ps late. Against release 1.4's set the FF figures moved by at most
-2.5 ps but for the FEC's early window, which widened by 17.6 ps because the east outputs of
-lanes 0 to 7 lost the top's hold buffers (Runs, release 1.5 sign-off run, Before and after). The top's clock tree meets the specification's limits.
-Its insertion is 566.1 ps late-derated at SS against the 595 ps cap and its skew 47.8 ps over
-all ``clk`` flops against 100 ps, with each tile's insertion at 161.4 ps and its port registers
-within 4.2 ps of their mean (clock insertion script, release 1.1 run, on the one extraction).
-The strip's flops come 6.9 ps after the tiles' registers at SS and 14.7 ps at FF (array run
-005). At sign-off the tile's port registers sit within 7.1 ps of their mean (lane run 006).
+The binding figures are at FF, where the FFE's clock may be at most 18.2 ps early and the
+FEC's at most 60.1 ps late. Against release 1.5's set the FFE's early window narrowed by 29.8,
+21.9 and 15.9 ps at SS, TT and FF and the FEC's late window widened by 20.7, 13.0 and 7.0 ps,
+because the rebuilt strip tree brings the strip's flops, where the reference lies, closer to
+the tiles' registers (at FF 11.0 ps after them against 25.0; Runs, release 1.6 sign-off run,
+Before and after). The top's clock tree meets the specification's limits.
+Its insertion is 541.6 ps late-derated at SS against the 595 ps cap and its skew 36.6 ps over
+all ``clk`` flops against 100 ps, with each tile's insertion at 156.6 ps and its port registers
+within 4.2 ps of their mean (clock insertion script, release 1.6 run, on the one extraction).
+The strip's flops come 3.4 ps before the tiles' registers at SS and 11.0 ps after them at FF
+(array run 008, the flow's final report). At sign-off the tile's port registers sit within
+6.8 ps of their mean at SS (lane run 008).
 
 Resets
 ------
@@ -301,18 +306,19 @@ power is left out.
 =================================  ==============  ==============  =====================
 figure                             tile            array           run
 =================================  ==============  ==============  =====================
-power on the workload              18.85 mW        310.7 mW        lane 008, array 007
+power on the workload              18.85 mW        310.0 mW        lane 008, array 008
 top's own logic                                    10.24 mW        array 005
 clock power, tile or top's logic   2.24 mW         2.07 mW         lane 006, array 005
 leakage, tile or top's logic       0.03 mW         0.03 mW         lane 006, array 005
-static IR drop, worst rail         0.51% (VDD)     1.66% (VSS)     lane 008, array 007
-static IR drop, summed             2.16% (VDD)                     IR-drop sum script
+static IR drop, worst rail         0.51% (VDD)     1.03% (VSS)     lane 008, array 008
+static IR drop, summed             1.34% (VSS)                     IR-drop sum script
 =================================  ==============  ==============  =====================
 
-The array's figure counts each of the 16 tiles with its own run's 18.85 mW (release 1.5 run;
-the other rows of the table are release 1.1's). The summed drop of tile and top stays under
-the 3% per rail of the specification; the top's own 1.66% on VSS is within its 2% share, most
-of it at the strip's clock buffers beside the west margin.
+The array's figure counts each of the 16 tiles with its own run's 18.85 mW (release 1.6 run;
+the rows that name lane 006 and array 005 are release 1.1's). The summed drop of tile and top
+stays under the 3% per rail of the specification; the top's own 1.03% on VSS is within its 2%
+share, with its worst point at a leaf buffer of the strip's clock tree beside the west
+margin.
 
 The 8-lane part
 ---------------
@@ -321,8 +327,8 @@ The 800G part's top, ``dfe_array8``, is the same top logic at ``LANES`` = 8 (spe
 8-lane part). It takes the tile from this set unchanged: its LEF, GDS, netlist, Liberty views,
 parasitics and constraints. Its own files in the hand-off set are ``dfe_array8.gds``,
 ``dfe_array8.v``, ``dfe_array8_CORNER.spef`` and ``dfe_array8_MODE_CORNER.sdc``, made as the 16-lane
-top's are. The figures below come from release 1.3's sign-off run and hand-off check, which
-rebuilt array8 run 001 byte for byte. Release 1.4's run rebuilt the same layout and signed the
+top's are. The die and its pins are those of array8 run 001, unchanged since. The other figures below
+come from release 1.6's sign-off run and hand-off check on array8 run 003, which signed the
 part off (SIGNOFF PASS).
 
 =====================  ======================================================================
@@ -334,59 +340,63 @@ pins                   ``ffe_*`` and ``fec_*`` at the rows of the tile pins that
                        (538.92 um); register port, resets, ``scan_en`` and ``scan_in`` on the
                        south edge; ``scan_out`` on the north edge
 ``ID`` register        0x0000_1608; lanes 8 to 31 read 0 and ignore writes
-power                  155.7 mW on the workload at TT (150.8 mW of it in the tiles, release 1.5)
-static IR drop         top 0.99% (VSS), within its 2% share; the tile's 0.51% adds to it
+power                  155.2 mW on the workload at TT (150.8 mW of it in the tiles, release 1.6)
+static IR drop         top 0.76% (VSS), within its 2% share; summed with the tile 1.26% (VDD)
 =====================  ======================================================================
 
-Its port budgets count from the mean arrival of each clock at the part's own registers, as
-sign-off measured it:
+Its port budgets count from the mean arrival of each clock at the part's own registers, as the
+headers of its resolved constraints give it (release 1.6 run):
 
 =========  ===========  ===========  ===========
 clock      SS           TT           FF
 =========  ===========  ===========  ===========
-clk        346.0 ps     278.8 ps     242.3 ps
-reg_clk    173.0 ps     126.9 ps     101.3 ps
+clk        331.3 ps     265.1 ps     228.3 ps
+reg_clk    114.9 ps     82.4 ps      64.5 ps
 =========  ===========  ===========  ===========
 
-The ``clk`` reference comes 177.3 ps earlier at SS and 137.5 ps earlier at FF than the 16-lane
-top's in release 1.2's sign-off run (523.4 and 379.8 ps), because the trunk has one branch level
-fewer. The FFE and FEC of the 800G part land their
+The ``clk`` reference comes 153.4 ps earlier at SS and 129.2 ps earlier at FF than the 16-lane
+top's in the same run (484.6 and 357.6 ps), because the trunk has one branch level fewer.
+The FFE and FEC of the 800G part land their
 clocks around that reference, with the same budgets as for the 16-lane top. The hand-off check, read back from the
-set with sign-off's extraction (release 1.5 run), gives the window in ``func``:
+set with sign-off's extraction (release 1.6 run), gives the window in ``func``:
 
 =========================  ================  ==============  ==============  ==============
 neighbour                  limit             SS              TT              FF
 =========================  ================  ==============  ==============  ==============
-FFE clock, earlier         west input hold   74.6 ps         54.6 ps         43.0 ps
-FFE clock, later           west input setup  229.7 ps        317.7 ps        362.5 ps
-FEC clock, earlier         east output       210.6 ps        304.8 ps        359.0 ps
+FFE clock, earlier         west input hold   63.7 ps         44.1 ps         31.7 ps
+FFE clock, later           west input setup  241.8 ps        329.9 ps        375.8 ps
+FEC clock, earlier         east output       203.0 ps        295.8 ps        348.2 ps
                            setup
-FEC clock, later           east output hold  144.4 ps        91.6 ps         59.6 ps
+FEC clock, later           east output hold  155.3 ps        102.1 ps        70.9 ps
 =========================  ================  ==============  ==============  ==============
 
-The binding figures are at FF, where the FFE's clock may be at most 43.0 ps early and the
-FEC's at most 59.6 ps late. Against release 1.4's set the FFE's early window narrowed by
-8.1 ps at SS, 5.2 ps at TT and 3.0 ps at FF, because the tile's west inputs carry less surplus
-hold on the new tile's placement, and the FEC's late window widened by 7.6 to 20.4 ps.
+The binding figures are at FF, where the FFE's clock may be at most 31.7 ps early and the
+FEC's at most 70.9 ps late. Against release 1.5's set the FFE's early window narrowed by
+10.9, 10.5 and 11.3 ps at SS, TT and FF and the FEC's late window widened by 10.9, 10.5 and
+11.3 ps, for the same cause as at 16 lanes (the part's strip at FF 2.7 ps after the tiles'
+registers against 12.0).
 
 Hold at the tile pins. The tile takes the west inputs' earliest arrival 34 ps ahead of the
 array's budget of 0, and the east outputs' earliest required time 43 ps after it (specification,
 Timing budgets). On the part's trunk flat timing at FF asks 7.6 to 11.1 ps of a west input
 beyond the tile's own timing, by lane (array8 run 001), so the tile's budget covers every lane
-and the top pads no west input. The part asks at most 27.7 ps of an east output at FF beyond
-the tile's own timing (array8 run 002, ``make east-hold``), so its top pads no east output
-either. The 16-lane top asks up to 59.8 ps of lanes 8 to 15 and pads their east outputs, 664
-hold buffers in all (array run 007).
+and the top pads no west input. Beyond the tile's own timing, the tops ask at most 45.3 ps of
+an east output at FF at 16 lanes (lane 14; lanes 0 to 7 ask 14.9 to 19.8 ps) and 15.8 ps in
+the part, by the flow's timer (array run 008 and array8 run 003, ``make east-hold``), and
+sign-off's timer asks nothing of either. The bits that ask more than 43 ps are held by the
+tile's own surplus, so neither top pads an east output.
 
 Open items
 ----------
 
-All three levels are signed off: release 1.5's run gave SIGNOFF PASS at the tile, the 16-lane
+All three levels are signed off: release 1.6's run gave SIGNOFF PASS at the tile, the 16-lane
 top and the 8-lane part, and every project script passed at both tops. What remains:
 
 - Six mutant survivors of the tile and the 16-lane top and three of the part change no output
   under legal stimulus (design review, Surviving mutants), and the sign-off command's proof
   step declined the 16-lane top's as too large.
-- The 16-lane top's static IR drop on VSS is 1.66% against its 2% share.
-- The 16-lane top pads the east outputs of lanes 8 to 15 with 664 hold buffers beyond the
-  tile's 43 ps (specification, Timing budgets).
+- The FFE's clock may be at most 18.2 ps early at FF at the 16-lane top (31.7 ps in the part),
+  against 34.1 ps (43.0 ps) in release 1.5. The specification sets no limit on this window.
+- The part's setup slack at SS is +43.0 ps, the lowest of the three levels, on a path from
+  tile 0's report output into an error counter behind a clock gate. That path's slack has
+  moved with the strip's placement and clock tree in every release.

@@ -542,8 +542,8 @@ final extraction, the tile pins at 195.2 to 202.7 ps at SS, the latest sink at 3
 late-derated, the strip's flops 4.2 ps before the tiles' registers at SS and 2.7 ps after them
 at FF, and their arrivals 36.1 ps apart over the strip and the tiles (the flow's final
 report). The port budgets count from the
-mean arrival at the part's own port registers at each corner, which release 1.5's sign-off
-put 177.3 ps earlier at SS and 137.5 ps earlier at FF than the 16-lane top's. The integration notes give it
+mean arrival at the part's own port registers at each corner, which release 1.6's run put
+153.4 ps earlier at SS and 129.2 ps earlier at FF than the 16-lane top's. The integration notes give it
 by corner.
 
 Power. The grid is the 16-lane top's (rails on M1 and M2, straps on M5 to M9, tiles joined from
