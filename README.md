@@ -51,14 +51,12 @@ file. signoff/pending is empty. What stays open:
 Release 1.6 hands off the tile, the 16-lane array and the 8-lane part from one clean run of all
 three levels at commit 195684e. The tops' clock trees below the trunk, the strip's tree and the
 `reg_clk` tree, are built to 20 ps of skew and 40 ps of sink slew at SS with at most 8 flops a
-leaf (specification, Clocking). Release 1.5's settings gave the tree builder those limits as
-0.020 and 0.075, which it reads in ps, the libraries' unit, as every other time of the flow is
-given; it warned that no tree could keep them and built the strip's tree six levels deep. The
-clock tree stage of both levels now fails where the builder warns that it did not keep a limit
-that it was given, or where a register clock pin's slew on the stage's global routes exceeds
-the limit; on the old settings that stage failed. The tile is release 1.5's, rebuilt byte for
-byte. At the 16-lane top the block's insertion fell from 589.6 to 541.6 ps and its skew from
-74.1 to 36.6 ps (clock insertion script), the strip's flops come 11.0 ps after the tiles'
+leaf (specification, Clocking), every time of the flow being given in ps, the libraries'
+unit. The clock tree stage of both levels fails where the tree builder warns that it did not
+keep a limit that it was given, or where a register clock pin's slew on the stage's global
+routes exceeds the limit. The tile is release 1.5's, rebuilt byte for byte. At the 16-lane
+top the block's insertion fell from 589.6 to 541.6 ps and its skew from 74.1 to 36.6 ps
+(clock insertion script), the strip's flops come 11.0 ps after the tiles'
 registers at FF against 25.0 ps, and neither top pads an east output any more: hold buffers
 fell from 10,009 to 9,349 in the 16-lane array (4,680 in the part, against 4,677). The worst
 register clock pin reads 29.9 ps (16 lanes) and 34.1 ps (part) at TT against sign-off's 60 ps.
