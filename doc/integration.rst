@@ -187,6 +187,8 @@ Clocks and the neighbours' window
 ---------------------------------
 
 ``clk`` and ``reg_clk`` are asynchronous, and every crossing between them is inside the top.
+``clk`` runs at 941 ps or slower, and ``reg_clk`` at 4 ns or faster and at least 2.5 ``clk``
+periods (interface manual, Array ports).
 In ``shift`` both clock pins are driven from one tester clock at 10 ns with ``scan_en`` high.
 Every port budget counts from the mean arrival of its clock at the top's own registers, taken
 at one reference register at each corner (release 1.6 run, headers of the resolved
@@ -256,7 +258,7 @@ reset           minimum length              effect and order
 
 After ``core_rst_n`` rises, the top leaves reset two ``clk`` cycles later, tile 15 sixteen
 cycles after the top, and the chain is ready ``LANES + 4`` cycles (20) after the top. The
-register port raises no ``reg_ack`` before then, so a request raised earlier waits.
+register port takes no request before then, so a request raised earlier waits.
 
 Scan
 ----

@@ -80,6 +80,7 @@ port                   width        dir     function
 =====================  ===========  ======  ==================================================
 ``clk``                1            in      core clock, 941 ps or slower
 ``reg_clk``            1            in      register port clock, 4 ns and no slower,
+                                            and at least 2.5 ``clk`` periods;
                                             asynchronous to ``clk``
 ``core_rst_n``         1            in      core reset, asynchronous, active low
 ``reg_rst_n``          1            in      register port reset, asynchronous, active low
@@ -221,7 +222,8 @@ the cycle in which it accepts the request, and a change of the fields after that
 change the transfer. This holds also when a core reset makes the core side perform the transfer
 after the reset. The port accepts a request in the first cycle in which ``reg_req`` is high and
 both sides are idle. A request raised after an acknowledged transfer, with no reset asserted
-since the port accepted that transfer, is therefore accepted in its first cycle.
+and neither clock stopped since the port accepted that transfer, is therefore accepted in its
+first cycle.
 
 Address map:
 

@@ -173,6 +173,12 @@ done        ``xreq_s`` low                                             go to idl
 that the ``reg_clk`` side has already sampled still returns the data that was read when a core
 reset follows. Every synchronizer has two stages.
 
+The idle flag rises within four ``clk`` periods and a crossing after ``xreq`` falls, and the
+``reg_clk`` side sees it after a second crossing and two of its own edges. The interface manual's
+first-cycle acceptance therefore needs two ``reg_clk`` periods to cover four ``clk`` periods and
+both crossings (229 ps at SS at 16 lanes and 236 ps in the part, in release 1.6's sign-off run):
+its bound of at least 2.5 ``clk`` periods for ``reg_clk`` leaves one ``clk`` period for them.
+
 Chain master
 ~~~~~~~~~~~~
 
@@ -212,7 +218,10 @@ Minimum reset lengths. ``core_rst_n`` must be low for 8 ``clk`` cycles: one to p
 synchronizer's sampling, and the tile's 4 with margin. The transfer in flight is then covered,
 because the core side waits ``LANES + 6`` cycles from the pin's rise before it takes a request,
 longer than the ``reg_clk`` side's three cycles to withdraw ``xreq``. ``reg_rst_n`` must be low for
-4 ``reg_clk`` cycles, for its synchronizer and the port's state.
+4 ``reg_clk`` cycles, for its synchronizer, the port's state and the idle flag, which must fall
+before the port accepts again if the core side took the transfer that the reset cut short.
+These margins assume ``reg_clk`` at 2.5 to 4.25 ``clk`` periods, as the interface manual's port
+tables allow.
 
 Floorplan
 ---------
@@ -563,9 +572,9 @@ reset travels the chain after the pin has risen. A transfer in flight is covered
 in which the reset takes effect, at least 6 cycles before the pin's rise: the core side's
 completion is last visible then, and it takes no request until 20 cycles (18.8 ns) later. The
 ``reg_clk`` side needs at most three of its cycles (12 ns) to withdraw ``xreq`` and the
-``clk`` side's synchronizer up to three ``clk`` cycles (2.8 ns) to see it, 14.8 ns in all. At
-these periods, which the interface manual's port tables make limits, the margin holds for any
-``LANES`` of 4 or more.
+``clk`` side's synchronizer up to three ``clk`` cycles (2.8 ns) to see it, 14.8 ns in all. The
+margin needs ``reg_clk`` below (``LANES`` + 9) / 3 ``clk`` periods, 4.33 at 4 lanes, and the
+interface manual's port tables allow at most 4.25, so it holds for any ``LANES`` of 4 or more.
 
 Register map. The map keeps its 16-bit layout. The lane field still spans lanes 0 to 31, and
 the addresses of lanes 8 to 31 read 0 and ignore writes, as those of lanes 16 to 31 do in the
