@@ -131,6 +131,25 @@ Project scripts
     PASS register_map: dfe_array8, 496 addresses of lanes 8 to 31 read 0 after a write, lanes 0 to 7 at reset values, ID 0x00001608, 1034 accesses acknowledged within 10 reg_clk cycles
     checks: 10 passed, 0 failed
 
+Crossing delays
+---------------
+
+The register port's crossings from the sign-off static timing of the ``func`` mode at SS
+(timing/func/SS/sta.tsv of each top's sign-off folder), read after the run; each is bounded to
+941 ps, so its delay is 941 ps less the slack. The lines are condensed: the cells' suffixes
+and the part's source paths are shortened::
+
+    dfe_array   u_crossing.u_xreq_sync.first_stage/D  from u_register_port.xreq        slack 0.817077 ns  (124 ps)
+    dfe_array   u_register_port.u_idle_sync.first_stage/D  from u_crossing.core_idle   slack 0.836041 ns  (105 ps)
+    dfe_array   u_register_port.u_xdone_sync.first_stage/D  from u_crossing.xdone      slack 0.820166 ns  (121 ps)
+    dfe_array8  u_array.u_crossing.u_xreq_sync.first_stage/D  from ...xreq             slack 0.810882 ns  (130 ps)
+    dfe_array8  u_array.u_register_port.u_idle_sync.first_stage/D  from ...core_idle   slack 0.834657 ns  (106 ps)
+    dfe_array8  u_array.u_register_port.u_xdone_sync.first_stage/D  from ...xdone      slack 0.821843 ns  (119 ps)
+
+The ``xreq`` and idle-flag crossings together, 229 ps (16 lanes) and 236 ps (part), are the
+figures that the specification (Register port and crossing) sets against the one ``clk``
+period that the interface manual's bound of 2.5 ``clk`` periods for ``reg_clk`` leaves.
+
 Before and after
 ----------------
 
