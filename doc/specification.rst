@@ -175,9 +175,10 @@ reset follows. Every synchronizer has two stages.
 
 The idle flag rises within four ``clk`` periods and a crossing after ``xreq`` falls, and the
 ``reg_clk`` side sees it after a second crossing and two of its own edges. The interface manual's
-first-cycle acceptance therefore needs two ``reg_clk`` periods to cover four ``clk`` periods and
-both crossings (229 ps at SS at 16 lanes and 236 ps in the part, in release 1.6's sign-off run):
-its bound of at least 2.5 ``clk`` periods for ``reg_clk`` leaves one ``clk`` period for them.
+first-cycle acceptance therefore needs two ``reg_clk`` periods to cover four ``clk`` periods, both
+crossings (229 ps at SS at 16 lanes and 236 ps in the part, in release 1.6's sign-off run) and
+the clock skew between their flops. Its bound of at least 2.5 ``clk`` periods for ``reg_clk``
+leaves one ``clk`` period for the last two.
 
 Chain master
 ~~~~~~~~~~~~
